@@ -1994,6 +1994,33 @@ package link_bridge_bench;
       traffic_on = 1'b0;
     endtask
 
+    // each port's RX reset ends a different number of core cycles after the address phase of a PORT_STATUS read, so
+    // the register block reads the status in each cycle around the end. The reset has cleared the flags and the lock.
+    task automatic status_around_rx_reset_end(int first, int last);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int offset = first; offset <= last; offset++) begin
+          #0.21;
+          vif.rx_rst_n[p] = 1'b0;
+          release_model::void_in_flight(4'(1 << p));
+          fpga_enabled[p] = 1'b0;
+          rx_drop_expected[p] = 1'b1;
+          port_error_expected[p] = '0;
+          locked_expected[p] = 1'b0;
+          cycles(24);
+          fork
+            reg_check(addr_port_status(p), 32'h0, 32'hFFFF_FFFF,
+                      $sformatf("PORT_STATUS%0d with its RX reset released %0d core cycles after the address phase", p, offset));
+            begin
+              @(posedge vif.hclk);
+              @(posedge vif.hclk);
+              repeat (offset) @(posedge vif.core_clk);
+              vif.rx_rst_n[p] = 1'b1;
+            end
+          join
+        end
+      end
+    endtask
+
     // each reset alone while halted and idle, and with the RX gates shut
 
     task automatic run_reset_idle();
@@ -2097,6 +2124,11 @@ package link_bridge_bench;
       rx_reset(3, 20.0);
       expect_quiet(200.0, "after the RX reset of port 3 while idle");
       train_links(4'b1000, 4'b0000);
+
+      // status read in every core cycle around the end of an RX reset
+      cycles(100);
+      status_around_rx_reset_end(3, 11);
+      train_links(4'hF, 4'b0000);
 
       // core reset while running but idle, RX gates shut
       cycles(300);
