@@ -126,12 +126,19 @@ Open (each stands in `signoff/pending`):
   the partition places at 12,765 cells and the top at 55,448 (106,412 in all).
   The top's synthesized netlist stays inside 1.5 times its limits file, so
   the size check passes.
-- Five mutants of the top's configuration survive with the bars passed (27 of
-  30, 18 of 20): the core clock gate's test enable held at 1, haddr[4] held at
-  1 in the AHB slave's decode of words 8 and up, one constant bit of a status
-  synchronizer's reset value, the TX gearbox's busy term held at 1, and one
-  constant bit of the gearbox's half-select. No better test has been written
-  for them yet.
+- Four mutants of the top's configuration survive with the bars passed, 28 of
+  30 and 18 of 20 with the bench at this commit. A fifth, one constant bit of a
+  status synchronizer's reset value, is caught by the `reset_idle` run, which
+  reads each port's status in every core cycle around the end of its RX reset.
+  None of the four changes a specified output. Holding haddr[4] at 1 in the AHB
+  slave's test of `word >= 8` changes no result, because the test depends on
+  word bits 5 to 3 only, but the tool's proof does not finish on the whole top.
+  A partition's core clock gate held open, through its test enable or through
+  the TX gearbox's busy term, and the gearbox's half-select reset to 0 change
+  only the gearbox's count of link cycles. That count decides which link cycle
+  of the TX training pattern carries the marker, a phase that the interface
+  leaves free because the FPGA's receiver finds it. An open gate costs idle
+  power, which no bench run can see.
 
 ## RTL freeze
 
