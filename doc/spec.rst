@@ -588,6 +588,22 @@ their pins, whose latency inside the partition is read from the routed
 partition (``build/link_port/clock_latency.txt``). The SRAM-bearing leaves are
 driven by BUFx16f, since the SRAM clock pins sit across the pin-edge keep-out.
 
+The partitions' registers lie about 250 to 300 ps behind their ``core_clk``
+pins at SS, so the partition branches must reach the pins within about 290 ps
+for the 600 ps insertion limit from the top root. Their root, trunk and branch
+buffers and the trunk's repeaters are SLVT for that reason. The top's own
+registers are balanced 30 ps ahead of the partition registers' estimate,
+because the routed top tree comes out that much later against the partition
+branches than placement parasitics put it.
+
+The scan lockup latches open on the falling edge, which the buffers pass 2 to 3
+ps later than the rising edge. At the end of the top's delay chain and tree,
+some 25 buffers deep, that put the latches 40 to 90 ps after the top's
+registers. Each group of latches that shares a clock net therefore gets a
+buffer of its own, tapped from the buffer chain above that net where its
+falling edge comes to the top registers' mean. A tap never crosses a clock
+gate.
+
 The partition launches its TX lanes on the rising edge of ``core_clk`` and
 toggles ``tx_clk`` on the falling edge, so the duty cycle of ``core_clk`` at the
 partition pin moves every lane against the midpoint of the ``tx_clk`` window.
@@ -1022,13 +1038,21 @@ of a synchronizer follows its first stage, so no chain ends on a first stage.
      - 0 to 3
      - chain ``k`` of ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3`` in
        series, with a ``DLLx1`` lockup latch on the top's ``core_clk`` root
-       (after ``u_core_clk_mux``) between consecutive partitions
+       (after ``u_core_clk_mux``) between consecutive partitions, placed next
+       to the scan input that it drives
    * - ``link_bridge``
      - 4 to 7
      - the top's own flops, balanced to within 2 flops
 
 The RTL carries chains 0 to 3 of the top through the partitions' scan ports
 and leaves the other scan outputs at 0, and the flow stitches the rest.
+
+``scan_en`` reaches the top's 6,500 scan flops through a buffer tree that the
+placement stage builds by location (``scan_enable_tree`` in
+``flow/lib/scan.tcl``): groups of about 12 enables under a BUFx4f, and groups
+of 8 of those under a BUFx12f. The partitions' ``scan_en`` pins and the clock
+gates' test enables hang from the root of that tree, since each partition's
+own enable tree takes about 1 ns at SS.
 
 Protocol models
 ---------------

@@ -93,8 +93,14 @@ foreach side $sides {
       continue
     }
     set slack [get_property [lindex $worst 0] slack]
-    set failing [llength [find_timing_paths -path_group [list $group] -path_delay $side -slack_max 0 \
-      -group_path_count 1000000 -endpoint_path_count 1]]
+    # zero slack meets timing: a latch that borrows shows exactly 0 at its D pin and passes the rest on
+    set failing 0
+    foreach path [find_timing_paths -path_group [list $group] -path_delay $side -slack_max 0 \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      if {[get_property $path slack] < -0.001} {
+        incr failing
+      }
+    }
     set result [expr {$failing == 0 ? "pass" : "FAIL"}]
     row [dict get $check_name $side] $group [format %.1f $slack] $failing $result
     if {$failing > 0} {

@@ -377,3 +377,110 @@ proc scan_stitch_partitions {chains report_file} {
   }
   close $report
 }
+
+# The placer puts each lockup midway between the partitions that it joins, so that the latch, which opens on the
+# falling edge, drove some 100 um of wire into the next partition's scan input within half a period. It goes next
+# to that input instead, and the long wire is on the latch's input, which has the whole low phase.
+proc scan_place_partition_lockups {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_*_u_port* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      set offset [expr {$y > $middle ? -2000 : 2000}]
+      $inst setLocation $x [expr {$y + $offset}]
+    }
+  }
+}
+
+# The repair's own buffering strung scan_en to its 6,500 loads at the top through chains of some 30 buffers, 1 ns
+# at SS. A tree built by location instead: the loads split in halves across the longer side until each group fits
+# a buffer, then the buffers in turn. The partitions' scan_en pins stay on the root net, since their own trees
+# inside take most of the shift mode's budget, and so do the fixed clock gates' test enables.
+proc scan_enable_tree {leaf_cell upper_cell leaf_fanout upper_fanout} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $::scan_enable] getNet]
+  set loads [scan_net_loads $net]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[lindex $loads 0] getInst] findITerm Y]
+    set net [$net getNet]
+  }
+  set level 0
+  while {1} {
+    set loads {}
+    foreach iterm [scan_net_loads $net] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+        lappend loads $iterm
+      }
+    }
+    set fanout [expr {$level == 0 ? $leaf_fanout : $upper_fanout}]
+    if {[llength $loads] <= $fanout} {
+      break
+    }
+    set cell [expr {$level == 0 ? $leaf_cell : $upper_cell}]
+    set index 0
+    foreach group [scan_split_by_location $loads $fanout] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] - iterm_x iterm_y
+        incr x $iterm_x
+        incr y $iterm_y
+      }
+      set name ${::scan_enable}_tree_${level}_$index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${name}_net]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      incr index
+    }
+    puts "scan: scan_en tree level $level, $index buffers"
+    incr level
+  }
+}
+
+proc scan_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# groups of at most size pins, by halving across the longer side of their bounding box
+proc scan_split_by_location {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+  set second [lmap point [lrange $sorted $half end] {lindex $point 2}]
+  return [concat [scan_split_by_location $first $size] [scan_split_by_location $second $size]]
+}
+

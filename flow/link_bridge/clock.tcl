@@ -1,5 +1,6 @@
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# the partition branches set the whole level's insertion, so their root, trunk and branch buffers are SLVT
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_layer M6
 
@@ -152,8 +153,40 @@ proc clock_attach {} {
     lappend ::clock_trunk_nets [$net getName]
   }
 
-  # repeaters on the trunk's long wires
+  # repeaters on the trunk's long wires, in SLVT like the trunk
   repair_clock_nets -max_wire_length 60
+  foreach partition $::partitions {
+    foreach inst [upstream_buffers [[$partition findITerm core_clk] getNet]] {
+      swap_flavour $inst SL
+    }
+  }
+}
+
+# buffers that drive a net, one after another up to the first cell of another kind, nearest first
+proc upstream_buffers {net} {
+  set buffers {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# the same cell in another threshold voltage
+proc swap_flavour {inst vt} {
+  set name [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$vt"]
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+  }
 }
 
 # falling less rising clock latency at a pin, in ps; core_clk falls half a period after it rises
@@ -245,31 +278,38 @@ proc balance_partitions {name} {
   return $latest
 }
 
+# The routed top tree came out 33 ps later against the partitions' registers than the placement parasitics had
+# put it (eighth attempt: top registers at 626.5 ps mean, partition registers at 593.4, SS with OCV), while the
+# partition trunks, a few long wires on the upper layers, matched their estimate. The top's registers are
+# balanced this much early so that both land together.
+set top_tree_routing_ps 30.0
+
 proc clock_balance {} {
-  # the farthest partition sets the pace: the nearer branches are delayed to it, and the top's own tree, SRAMs
-  # included, to the partitions' registers behind it
+  # the farthest partition, with its trim, sets the pace: the nearer branches are delayed to it, and the top's
+  # own tree, SRAMs included, to the partitions' registers behind it
   set inner [partition_latency]
-  balance_partitions clock_delay
   foreach partition $::partitions buffer $::partition_buffers {
     trim_duty $partition $buffer
   }
-  set latest [balance_partitions clock_trim_delay]
+  set latest [balance_partitions clock_delay]
   set loads [net_loads_except core_root {u_partition_clock_buffer}]
-  set top [delay_loads $loads [list mean_clock_latency $::core_gated_registers] [expr {$latest + $inner}] \
-    $::clock_delay_buffer core_root_delay]
+  set top [delay_loads $loads [list mean_clock_latency $::core_gated_registers] \
+    [expr {$latest + $inner - $::top_tree_routing_ps}] $::clock_delay_buffer core_root_delay]
   puts [format "clock: partition pins at %.1f ps, partition trees %.1f ps, top registers at %.1f ps" $latest $inner $top]
 
   # with the delay chain in, the root mux drives two loads in place of three, which brought the partition pins 15 to
   # 20 ps earlier: each is delayed again to the top's registers less the partition's own tree
   foreach partition $::partitions buffer $::partition_buffers {
-    delay_loads [list [$buffer getName]/A] [list pin_latency [$partition getName]/core_clk] [expr {$top - $inner}] \
-      $::clock_delay_buffer [$partition getName]_clock_top_delay
+    delay_loads [list [$buffer getName]/A] [list pin_latency [$partition getName]/core_clk] \
+      [expr {$top + $::top_tree_routing_ps - $inner}] $::clock_delay_buffer [$partition getName]_clock_top_delay
   }
 
   # hclk is asynchronous to core_clk in the functional mode, but in the shift mode both trees carry scan_clk, and
   # 250 ps between them took hundreds of hold buffers on the register handshake's paths
   delay_loads [net_loads_except hclk_root {}] [list mean_clock_latency $::hclk_registers] $top $::clock_delay_buffer \
     hclk_root_delay
+
+  retap_lockups $top
 
   foreach partition $::partitions {
     set pin [$partition getName]/core_clk
@@ -278,6 +318,85 @@ proc clock_balance {} {
 
   foreach inst $::released {
     $inst setDoNotTouch 1
+  }
+}
+
+# latest falling-edge latency at the clock pins of some instances, in ps after core_clk falls
+proc fall_latency {insts} {
+  set half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+  set latest 0.0
+  foreach inst $insts {
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+    set latest [expr {max($latest, [get_property $pin arrival_max_fall] - $half)}]
+  }
+  return $latest
+}
+
+# The lockup latches open on the falling edge, which ASAP7's buffers pass 2 to 3 ps later than the rising one: at
+# the end of the top's delay chain and tree, some 25 buffers deep, the latches closed 40 to 90 ps after the top's
+# registers (eighth attempt, 665 to 715 ps), the latest clock pins of the hierarchy. Each group of latches that
+# shares a clock net gets a buffer of its own, tapped from the buffer chain above that net at the first point
+# that brings its falling edge to the top registers' mean. The tap stays behind the clock gate, if there is one.
+proc retap_lockups {target} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match [regsub {x[0-9].*$} $::kit_lockup_low *] [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set chain [upstream_buffers $net]
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set above [[[[lindex $chain end] findITerm A] getNet] getFirstOutput]
+    if {$above eq "NULL" || ![string match u_core* [[$above getInst] getName]]} {
+      continue
+    }
+    dict lappend groups [$net getName] $inst
+  }
+  set index 0
+  dict for {net_name latches} $groups {
+    set before [fall_latency $latches]
+    if {$before <= $target + 5.0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach latch $latches {
+      lassign [$latch getLocation] latch_x latch_y
+      incr x $latch_x
+      incr y $latch_y
+    }
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_delay_buffer] u_lockup_clock_tap_$index]
+    $tap setLocation [expr {$x / [llength $latches]}] [expr {$y / [llength $latches]}]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block u_lockup_clock_tap_${index}_net]
+    $tap_net setSigType CLOCK
+    foreach latch $latches {
+      [$latch findITerm CLK] disconnect
+      [$latch findITerm CLK] connect $tap_net
+    }
+    [$tap findITerm Y] connect $tap_net
+    [$tap findITerm A] connect [$block findNet $net_name]
+    set after $before
+    set half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+    foreach buffer [upstream_buffers [$block findNet $net_name]] {
+      set name [string map {\\ {}} [$buffer getName]]
+      if {[get_property [get_pins $name/A] arrival_max_fall] - $half + 15.0 > $target + 5.0} {
+        continue
+      }
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect [[$buffer findITerm A] getNet]
+      estimate_parasitics -placement
+      set after [fall_latency $latches]
+      if {$after <= $target + 5.0} {
+        break
+      }
+    }
+    puts [format "clock: %d lockup latches on %s, falling edge at %.1f ps, %.1f ps after the tap on %s" \
+      [llength $latches] $net_name $before $after [[[$tap findITerm A] getNet] getName]]
+    incr index
   }
 }
 

@@ -47,11 +47,16 @@ set scan_first_chain 4
 set scan_partitions {u_port0 u_port1 u_port2 u_port3}
 set scan_partition_chains {0 rise 1 rise 2 rise 3 rise}
 set scan_anchor_root u_core_clk_mux
+# scan_en tree: leaf and upper buffer cells and their fanouts
+set scan_enable_tree {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 16 8}
 
 # placement
 set place_density 0.65
 
 # repair margins, in ps, for the single-corner sessions after the clock tree, which time placement parasitics: with
-# 10 ps of hold margin, the routed top missed hold by up to 7 ps at sign-off (shift mode, scan_in to the first SI)
+# 10 ps of hold margin, the routed top missed hold by up to 7 ps at sign-off in the shift mode (scan_in to the
+# first SI), and by 2 ps once in the functional mode. 20 ps in both modes cleared them but took 6,271 hold buffers
+# in place of 2,032 and put the top over its utilization limit, so only the shift mode has the larger margin
 set repair_setup_margin 10
-set repair_hold_margin 20
+set repair_hold_margin 10
+set repair_shift_hold_margin 20

@@ -5,8 +5,9 @@ source $::env(FLOW_DIR)/lib/design.tcl
 # changes only the GDS. One session a corner, as in the repair sessions before routing:
 #   CORNER=SS  cells on paths that miss setup (with ECO_SETUP_MARGIN ps to spare) go one flavour faster, round by
 #              round, and each swap is written to eco_swaps.txt;
-#   CORNER=FF  a swapped cell on a path that now misses hold goes back one flavour, round by round; the make rule
-#              runs this in the functional and then in the shift mode.
+#   CORNER=FF  a swapped cell on a path that now misses hold goes back one flavour, round by round, then cells on
+#              short paths that still miss hold go one flavour slower; the make rule runs this in the functional
+#              and then in the shift mode.
 # Clock cells, fixed cells, sequential cells and macros keep their masters.
 set corner $::env(CORNER)
 load_stage $out_dir/$::env(IN_STAGE).odb $corner
@@ -31,6 +32,7 @@ set swaps_file $out_dir/eco_swaps.txt
 set faster {_R _L _L _SL}
 set slower {_SL _L _L _R}
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
+set cell_pins {}
 
 proc flavour_step {master steps} {
   foreach {from to} $steps {
@@ -61,6 +63,7 @@ proc path_cells {path} {
       continue
     }
     dict set cells [$inst getName] $inst
+    dict set ::cell_pins [$inst getName] $pin
   }
   return [dict values $cells]
 }
@@ -77,9 +80,11 @@ proc swap_rounds {options steps eligible label} {
   set changes {}
   for {set round 1} {$round <= 12} {incr round} {
     set paths [find_timing_paths {*}$options -group_path_count 1000 -endpoint_path_count 1]
+    # every path is read before the first swap, which leaves the others' points stale (a crash in PathExpanded)
+    set path_insts [lmap path $paths {path_cells $path}]
     set done {}
-    foreach path $paths {
-      foreach inst [path_cells $path] {
+    foreach insts $path_insts {
+      foreach inst $insts {
         if {[dict exists $done [$inst getName]] || ![$eligible $inst]} {
           continue
         }
@@ -151,6 +156,37 @@ if {$corner eq "SS"} {
       $gate setDoNotTouch $touch
       puts [format "eco: %s TX hold/setup: %s; keeps %s" [$gate getName] $tried $best]
     }
+
+    # The trim's flavours move the window in steps of 5 to 15 ps. The branch's own buffers pass the falling edge 1.5
+    # to 3 ps later than the rising one, depending on their flavour, so each in turn takes the flavour that widens
+    # the margin, for steps of about 1 ps.
+    foreach buffer [$block getInsts] {
+      if {![regexp "^u_(u_)?port${port}_(clock_buffer|clock_delay|clock_top_delay)" [$buffer getName]]} {
+        continue
+      }
+      set original [[$buffer getMaster] getName]
+      set base [regsub {_(R|L|SL)$} $original {}]
+      set best $original
+      lassign [tx_window $port] hold setup
+      set best_margin [expr {min($hold, $setup)}]
+      foreach flavour {_L _R _SL} {
+        set candidate $base$flavour
+        set master [[ord::get_db] findMaster $candidate]
+        if {$master eq "NULL" || $candidate eq $original} {
+          continue
+        }
+        $buffer swapMaster $master
+        lassign [tx_window $port] hold setup
+        if {min($hold, $setup) > $best_margin + 0.2} {
+          set best $candidate
+          set best_margin [expr {min($hold, $setup)}]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $original} {
+        puts [format "eco: %s now %s, TX margin %.1f ps" [$buffer getName] $best $best_margin]
+      }
+    }
   }
 
   proc any_cell {inst} {
@@ -181,6 +217,15 @@ if {$corner eq "SS"} {
     return [expr {[dict exists $::original $name] && [[$inst getMaster] getName] ne [dict get $::original $name]}]
   }
   set changes [swap_rounds [list -path_delay min -slack_max 0] $slower made_faster "missing hold"]
+
+  # Hold misses that remain go to cells on short paths: a cell whose every path has 600 ps of setup slack at FF has
+  # at most some 400 ps of delay behind it, under 750 at SS, so one step slower keeps setup there.
+  proc short_path_cell {inst} {
+    set pin [dict get $::cell_pins [$inst getName]]
+    return [expr {[get_property $pin slack_max] >= 600.0}]
+  }
+  set changes [concat $changes [swap_rounds [list -path_delay min -slack_max 0] $slower short_path_cell \
+    "missing hold"]]
 }
 
 report_stage $::env(OUT_STAGE)

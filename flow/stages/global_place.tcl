@@ -11,6 +11,9 @@ if {[info exists scan_partition_chains]} {
   scan_stitch_partitions $scan_partition_chains $report_dir/scan_partition_chains.rpt
 }
 global_placement -timing_driven -density $place_density -incremental
+if {[info exists scan_partition_chains]} {
+  scan_place_partition_lockups
+}
 
 estimate_parasitics -placement
 report_stage 5_global_place

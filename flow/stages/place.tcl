@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib/design.tcl
+source $flow_dir/lib/scan.tcl
 
 load_stage $out_dir/5_global_place.odb
 estimate_parasitics -placement
@@ -27,6 +28,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set test_ports [get_ports {scan_en test_mode scan_clk}]
 unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
+if {[info exists scan_enable_tree]} {
+  scan_enable_tree {*}$scan_enable_tree
+}
 
 # the clock gates and fixed lane flops are released so that buffers can go in front of their test pins
 set released {}

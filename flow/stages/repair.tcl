@@ -23,7 +23,11 @@ proc repair_hold {} {
       lappend released $inst
     }
   }
-  repair_timing -hold -hold_margin $::repair_hold_margin -setup_margin 0 -skip_pin_swap
+  set margin $::repair_hold_margin
+  if {[string match *.shift.sdc $::env(SDC_FILE)] && [info exists ::repair_shift_hold_margin]} {
+    set margin $::repair_shift_hold_margin
+  }
+  repair_timing -hold -hold_margin $margin -setup_margin 0 -skip_pin_swap
   foreach inst $released {
     $inst setDoNotTouch 1
   }
