@@ -53,10 +53,12 @@ set scan_enable_tree {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 16 8}
 # placement
 set place_density 0.65
 
-# repair margins, in ps, for the single-corner sessions after the clock tree, which time placement parasitics: with
-# 10 ps of hold margin, the routed top missed hold by up to 7 ps at sign-off in the shift mode (scan_in to the
-# first SI), and by 2 ps once in the functional mode. 20 ps in both modes cleared them but took 6,271 hold buffers
-# in place of 2,032 and put the top over its utilization limit, so only the shift mode has the larger margin
+# repair margins, in ps, for the single-corner sessions after the clock tree, which time placement parasitics
 set repair_setup_margin 10
 set repair_hold_margin 10
-set repair_shift_hold_margin 20
+
+# With 10 ps of hold margin the routed top missed hold by up to 7 ps at sign-off on two paths from scan_in ports
+# (shift mode, seventh attempt). 20 ps everywhere cleared them, but the scan chains' own paths, timed in both modes,
+# then took 6,700 hold buffers in place of 2,400 and put the top over its utilization limit. Only these ports' paths
+# get the extra 10 ps, as an earlier minimum input delay in the repair sessions: clock, ports, margin
+set repair_input_hold_margins {scan_clk scan_in* 10}

@@ -9,6 +9,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# extra hold margin on some input ports' paths, as an earlier minimum input delay in this session only
+if {[info exists repair_input_hold_margins]} {
+  foreach {clock pattern margin} $repair_input_hold_margins {
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] > 0 && [llength [get_clocks -quiet $clock]] > 0} {
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] $ports
+    }
+  }
+}
+
 # placement parasitics, also after global routing: the incremental router stopped with GRT-0228 on the top after
 # a few thousand buffers, so the detailed routing stage routes every net globally again
 estimate_parasitics -placement
@@ -23,11 +33,7 @@ proc repair_hold {} {
       lappend released $inst
     }
   }
-  set margin $::repair_hold_margin
-  if {[string match *.shift.sdc $::env(SDC_FILE)] && [info exists ::repair_shift_hold_margin]} {
-    set margin $::repair_shift_hold_margin
-  }
-  repair_timing -hold -hold_margin $margin -setup_margin 0 -skip_pin_swap
+  repair_timing -hold -hold_margin $::repair_hold_margin -setup_margin 0 -skip_pin_swap
   foreach inst $released {
     $inst setDoNotTouch 1
   }
