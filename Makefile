@@ -121,7 +121,7 @@ build/$(1)/8_route.odb: build/$(1)/8_route.hash
 	$$(call repair_sessions,8_global_route,8_global_route_repaired)
 	$$(call run_stage,8_route,SDC_FILE=$$(call sdc,$(1)) $(OPENROAD) flow/stages/detail_route.tcl)
 
-build/$(1)/final.hash: build/$(1)/8_route.odb flow/stages/eco.tcl flow/stages/final.tcl flow/stages/final_report.tcl $(STAGE_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(call sdc,$(1)) constraints/$(1).shift.sdc FORCE
+build/$(1)/final.hash: build/$(1)/8_route.odb flow/stages/eco.tcl flow/stages/final.tcl flow/lib/extract.tcl flow/stages/final_report.tcl $(STAGE_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(call sdc,$(1)) constraints/$(1).shift.sdc FORCE
 	$$(hash_inputs)
 build/$(1)/final.odb: build/$(1)/final.hash
 	$$(call run_stage,8_eco_extract,CORNER=SS IN_STAGE=8_route OUT_STAGE=8_route ECO_EXTRACT=1 SDC_FILE=$$(call sdc,$(1)) $(OPENROAD) flow/stages/eco.tcl)

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib/design.tcl
+source $flow_dir/lib/extract.tcl
 
 # The last setup misses on the routed database, mended by threshold-voltage swaps alone. The kit's R, L and SL
 # flavours of a cell share one footprint and one pin layout, so a swap leaves placement and wiring as they are and
@@ -21,7 +22,7 @@ set_propagated_clock [all_clocks]
 # the minimum-area and spacing rules. A flavour swap changes no pin or wire, so the one file serves every session.
 set spef $out_dir/[expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : $::env(IN_STAGE)}].spef
 if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
-  extract_parasitics -ext_model_file $kit_rcx_rules
+  extract_routed
   write_spef $spef
   puts "eco: parasitics of $::env(IN_STAGE) in $spef"
   exit

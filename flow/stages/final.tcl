@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib/design.tcl
+source $flow_dir/lib/extract.tcl
 
 load_stage $out_dir/8_eco.odb
 set_propagated_clock [all_clocks]
@@ -23,7 +24,7 @@ write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog -remove_cells [concat $kit_fill_cells $kit_tap_cell] $out_dir/final.v
 
-extract_parasitics -ext_model_file $kit_rcx_rules
+extract_routed
 write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
 
