@@ -309,7 +309,9 @@ proc clock_balance {} {
   delay_loads [net_loads_except hclk_root {}] [list mean_clock_latency $::hclk_registers] $top $::clock_delay_buffer \
     hclk_root_delay
 
-  retap_lockups $top
+  # the taps sit higher in the tree than the registers and gained 3 to 37 ps from routing, against the registers'
+  # 69 ps (ninth attempt), so they aim that much later than the registers' estimate
+  retap_lockups [expr {$top + 40.0}]
 
   foreach partition $::partitions {
     set pin [$partition getName]/core_clk
