@@ -69,6 +69,14 @@ proc path_cells {path} {
   return [dict values $cells]
 }
 
+# After a swap the timer updates arrivals incrementally but keeps the generated clocks' source latency, so a TX
+# path, captured by tx_clk, read 5 to 6 ps off per swap on its clock branch: arrivals are invalidated in full,
+# here after each swap and in the rounds below after each round.
+proc swap_master {inst master} {
+  $inst swapMaster $master
+  sta::arrivals_invalid
+}
+
 proc swap {inst master} {
   set old [[$inst getMaster] getName]
   $inst swapMaster $master
@@ -96,6 +104,7 @@ proc swap_rounds {options steps eligible label} {
         }
       }
     }
+    sta::arrivals_invalid
     puts [format "eco: round %d, %d paths %s, %d cells swapped, worst setup %.1f ps, worst hold %.1f ps" \
       $round [llength $paths] $label [dict size $done] [sta::worst_slack -max] [sta::worst_slack -min]]
     if {[dict size $done] == 0} {
@@ -145,7 +154,7 @@ if {$corner eq "SS"} {
         if {$master eq "NULL" || $candidate eq $original} {
           continue
         }
-        $gate swapMaster $master
+        swap_master $gate $master
         lassign [tx_window $port] hold setup
         append tried [format ", %s %.1f/%.1f" $candidate $hold $setup]
         if {min($hold, $setup) > $best_margin} {
@@ -153,7 +162,7 @@ if {$corner eq "SS"} {
           set best_margin [expr {min($hold, $setup)}]
         }
       }
-      $gate swapMaster [[ord::get_db] findMaster $best]
+      swap_master $gate [[ord::get_db] findMaster $best]
       $gate setDoNotTouch $touch
       puts [format "eco: %s TX hold/setup: %s; keeps %s" [$gate getName] $tried $best]
     }
@@ -176,14 +185,14 @@ if {$corner eq "SS"} {
         if {$master eq "NULL" || $candidate eq $original} {
           continue
         }
-        $buffer swapMaster $master
+        swap_master $buffer $master
         lassign [tx_window $port] hold setup
         if {min($hold, $setup) > $best_margin + 0.2} {
           set best $candidate
           set best_margin [expr {min($hold, $setup)}]
         }
       }
-      $buffer swapMaster [[ord::get_db] findMaster $best]
+      swap_master $buffer [[ord::get_db] findMaster $best]
       if {$best ne $original} {
         puts [format "eco: %s now %s, TX margin %.1f ps" [$buffer getName] $best $best_margin]
       }
