@@ -27,8 +27,11 @@ set clock_trunk_nets {core_root core_gated hclk_root}
 # spare (run top-route, fifth attempt). The target is -17 ps here; the top's delay chain, inserted afterwards, moves
 # the result by up to 10 ps, and the ECO stage (flow/stages/eco.tcl) then chooses each gate's flavour on the
 # extracted layout for the widest margin in the views' timing (eighth attempt: -3.2 to +4.7 ps of TX hold through
-# the views, +22.8 ps of hold and +18.2 ps of setup flat).
-set duty_trim_cells {AND3x2_ASAP7_75t_L AND3x2_ASAP7_75t_R AND4x2_ASAP7_75t_L AND4x2_ASAP7_75t_R}
+# the views, +22.8 ps of hold and +18.2 ps of setup flat). The routed layout moves a port's window by up to 12 ps
+# from the estimate (ninth attempt: -9.6 to +2.2 ps of TX hold through the views for the same -15 to -16 ps at the
+# pins), so every trim is an AND4x2 in its L flavour, which leaves the ECO stage 6.6 ps more with R and 2.4 ps less
+# with SL; an AND3x2 chosen here had left it no flavour that went far enough.
+set duty_trim_cells {AND4x2_ASAP7_75t_L}
 set duty_tie_cell TIEHIx1_ASAP7_75t_R
 set duty_target_ps -17.0
 
