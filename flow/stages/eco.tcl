@@ -45,9 +45,12 @@ proc flavour_step {master steps} {
   return NULL
 }
 
-# instances on the data part of a path that may change flavour
+# instances on the data part of a path that may change flavour; the launching register too while
+# swap_launch_registers is set
+set swap_launch_registers 0
 proc path_cells {path} {
   set cells {}
+  set first ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set instance [$pin instance]
@@ -55,8 +58,12 @@ proc path_cells {path} {
       continue
     }
     set inst [sta::sta_to_db_inst $instance]
+    if {$first eq ""} {
+      set first [$inst getName]
+    }
     set master [$inst getMaster]
-    if {[$inst isDoNotTouch] || [$inst isFixed] || [$master isBlock] || [$master isSequential]} {
+    set launch [expr {$::swap_launch_registers && [$inst getName] eq $first}]
+    if {[$inst isDoNotTouch] || [$inst isFixed] || [$master isBlock] || ([$master isSequential] && !$launch)} {
       continue
     }
     set output [$inst getFirstOutput]
@@ -228,11 +235,28 @@ if {$corner eq "SS"} {
   }
   set changes [swap_rounds [list -path_delay min -slack_max 0] $slower made_faster "missing hold"]
 
-  # Hold misses that remain go to cells on short paths: a cell whose every path has 600 ps of setup slack at FF has
-  # at most some 400 ps of delay behind it, under 750 at SS, so one step slower keeps setup there.
+  # Hold misses that remain go to cells on short paths, the launching register included (a scan path is often that
+  # register and a wire): a cell whose every path has 600 ps of setup slack at FF has at most some 400 ps of delay
+  # behind it, under 750 at SS, so one step slower keeps setup there.
+  set swap_launch_registers 1
   proc short_path_cell {inst} {
     set pin [dict get $::cell_pins [$inst getName]]
-    return [expr {[get_property $pin slack_max] >= 600.0}]
+    if {[get_property $pin slack_max] < 600.0} {
+      return 0
+    }
+    # a register's own setup time grows with the step too: its data inputs keep 100 ps at FF
+    if {[[$inst getMaster] isSequential]} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+          continue
+        }
+        set input [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $input] != 1 || [get_property $input slack_max] < 100.0} {
+          return 0
+        }
+      }
+    }
+    return 1
   }
   set changes [concat $changes [swap_rounds [list -path_delay min -slack_max 0] $slower short_path_cell \
     "missing hold"]]
