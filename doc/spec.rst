@@ -610,14 +610,19 @@ partition pin moves every lane against the midpoint of the ``tx_clk`` window.
 ASAP7's buffers pass a falling edge 2 to 4 ps later than a rising one, which over
 the top's dozen stages leaves the falling edge 10 to 16 ps late. An AND gate
 with its other inputs tied high passes a rising edge later than a falling one
-(its NAND stage pulls down through stacked devices), and one such gate
-ahead of each partition's branch buffer trim the difference. Sign-off times the
-top through the partitions' timing views, where the arcs from ``core_clk`` to
-``tx_data`` and to ``tx_clk`` each take the 5% derate with no credit for the
-spine that they share, so its TX window is only about 5 ps wide at SS; the ECO
-stage chooses each trim's threshold-voltage flavour on the extracted layout for
-the widest margin in that timing. Flat, the lanes then sit within 15 ps of the
-midpoint.
+(its NAND stage pulls down through stacked devices), and an AND4x2 with three
+inputs tied high ahead of each partition's branch buffer trims the difference.
+Sign-off times the top through the partitions' timing views, where the arcs
+from ``core_clk`` to ``tx_data`` and to ``tx_clk`` each take the 5% derate with
+no credit for the spine that they share, so its TX window is only about 5 ps
+wide at SS. The routed layout moves that window by up to 12 ps from the
+placement estimate, so the trims go in as the L flavour and the ECO stage
+chooses each trim's flavour on the extracted layout (R for 6.6 ps more
+trim, SL for 2.4 ps less), then steps the branch's own buffers one flavour at a
+time, about 1 ps each, for the widest margin in the views' timing. The ECO's
+extraction sets the platform's via resistances, as sign-off's does, since the
+window is narrower than the difference they make. Flat, the lanes sit within
+about 20 ps of the midpoint.
 
 The shift mode needs two more balances at the top. The partitions' ``scan_clk``
 pins are driven from the port, while the top's registers take scan_clk through

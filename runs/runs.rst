@@ -221,7 +221,7 @@ Area is standard-cell area.
      - 55,448
      - 7,253
 
-   * - top-route, eighth attempt (sign-off recorded in ``signoff.csv``)
+   * - top-route, eighth attempt
      - 912c290
      - link_bridge
      - routed to GDS, 0 router violations, ECO (1,170 flavour swaps), sign-off
@@ -232,6 +232,51 @@ Area is standard-cell area.
      - 0 (router); sign-off DRC and LVS pass
      - 59,883
      - 7,577
+
+   * - top-route, ninth attempt
+     - 1ce884c
+     - link_bridge
+     - routed to GDS, 0 router violations (1,571 s), ECO (1,021 flavour swaps)
+     - +3.6 (sign-off, views)
+     - 0.0
+     - -9.6 ps TX func SS at u_port2 (sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS not run
+     - 59,710
+     - 7,480
+   * - top-route, tenth attempt
+     - 4ee05ac
+     - link_bridge
+     - routed to GDS, 0 router violations (1,848 s), ECO (1,078 swaps), sign-off
+     - +3.6 (sign-off)
+     - 0.0
+     - -9.7 ps TX func SS at u_port2, -2.4 ps func and shift FF (sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - 55,374
+     - 7,163
+   * - top-route, eleventh attempt
+     - 8b93089 (ECO of 390de24)
+     - link_bridge
+     - routed to GDS, 0 router violations (2,300 s), ECO (1,167 swaps), sign-off
+     - +3.0 (sign-off)
+     - 0.0
+     - -5.7 ps TX func SS at u_port2 (sign-off); hold met elsewhere
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - 55,177
+     - 7,149
+   * - top-route, twelfth attempt (sign-off recorded in ``signoff.csv``)
+     - 390de24
+     - link_bridge
+     - routed to GDS, 0 router violations (1,969 s), ECO (1,052 swaps), sign-off
+     - +3.0 (sign-off)
+     - 0.0
+     - +0.6 ps (sign-off); TX hold +1.5 to +2.5 ps through the views
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - 55,177
+     - 7,152
 
 Records:
 

@@ -417,3 +417,183 @@ registers the earliest), the scan_en tree into the partitions, the lockup
 latches' paths into the partitions' scan inputs in the functional mode, a
 hold margin that clears the misses without the 4,000 extra buffers, and the
 TX window through the views.
+
+Ninth attempt
+-------------
+
+The eighth run's flat clock report put the latest clock pins on the top's
+lockup latches and the earliest on the partitions' registers:
+
+.. code-block:: none
+
+   top registers     6452 pins   593.9 to 649.4 ps, mean 626.5
+   u_port0..3         910 each   542.7 to 621.4 ps, means 571.7 to 604.1
+   lockup latches      16 pins   665.1 to 714.7 ps (falling edge)
+
+Three causes showed in the paths. The partition branches reached the pins at
+299 to 333 ps, since the duty trims were chosen after a first balance and
+each branch was padded twice. The routed top tree came out 67 ps later than
+its placement estimate (558.9 ps), against about 20 ps for the partition
+trunks. And ASAP7's buffers pass the falling edge 2 to 3 ps later than the
+rising one (``report_dcalc``: BUFx4f 18.2 and 20.3 ps, BUFx16f 19.0 and 21.7
+ps at SS), which over the 25 buffers of the delay chain and the tree put the
+falling-edge lockup latches 40 to 90 ps after the registers. The lockups into
+the partitions also sat midway between two partitions and drove about 100 um
+of wire into the next scan input within half a period (-62.3 ps flat), and
+``scan_en`` reached the lane flops through chains of about 30 buffers that
+the slew repair had strung, 1.9 ns at SS (-92.1 ps flat in the shift mode).
+
+The ninth run (commit 1ce884c) made the partition trunk, root and branch
+buffers SLVT, chose the trims before a single balance, balanced the top's
+registers 30 ps ahead of the partitions' estimate, re-tapped each group of
+lockup latches up its buffer chain to the top registers' mean, placed each
+partition lockup beside the scan input that it drives, and built ``scan_en``
+as a tree by location (584 buffers). Its tree step reported:
+
+.. code-block:: none
+
+   clock: partition pins at 259.8 ps, partition trees 252.4 ps, top registers at 478.5 ps
+   clock: 4 lockup latches on net9619, falling edge at 585.4 ps, 478.1 ps after the tap on delaynet_8_core_clk
+   clock: 4 lockup latches on net9620, falling edge at 569.4 ps, 458.8 ps after the tap on delaynet_7_core_clk
+
+It also raised the shift mode's hold margin to 20 ps and lowered the
+functional one to 10. That was wrong: the scan chains' own paths are timed in
+both modes, and the shift session put 5,042 hold buffers on them (1,642 in the
+functional session), so the top placed at 54.79% outside the partitions.
+
+Routed, the flat clock report passes insertion and misses skew:
+
+.. code-block:: none
+
+   top registers     507.5 to 570.3 ps, mean 547.2
+   u_port0..3        502.0 to 574.1 ps, means 533.9 to 547.8
+   lockup latches    461.4 to 516.4 ps (falling edge)
+
+   link_bridge core_clk insertion from the top pin   SS   574.1   600  pass
+   link_bridge core_clk skew across the hierarchy    SS   112.8   100  FAIL
+   link_bridge core_clk skew across the hierarchy    FF    88.6   100  pass
+
+The lockups are now the earliest pins: their taps sit higher in the tree and
+gained only 3 to 37 ps from routing against the registers' 69. Flat timing
+passes in both modes at SS and FF (setup +6.2 ps core_clk, the scan_en paths
+into the lane flops +640 ps, hold +0.2 ps at FF), once a latch's zero slack
+at its D pin counts as met, which the script had counted as failing. In
+sign-off's timing the lockup and scan_en setup items and the slew item pass,
+and the TX output hold fails by 9.6 ps at u_port2 (50 of 174 endpoints),
+where the ECO stage had read +2.2 ps of margin. Sign-off's extraction sets the
+platform's via resistances on the cut layers, which the flow's extraction had
+left at zero. With them set, an STA session on the same layout reads the TX
+hold at u_port2 as -9.622 ps, equal to sign-off's figure.
+
+Tenth attempt
+-------------
+
+The tenth run (commit 4ee05ac, with the extraction of commit 3c88166 in its
+ECO and final stages) put the hold margin back to 10 ps in both modes and gave
+the scan inputs' paths 10 ps more, as an earlier minimum input delay in the
+repair sessions alone. Hold repair took 1,642 buffers at FF and 708 in the
+shift mode, and the top placed at 53.03% outside the partitions. Detailed
+routing finished clean in 1,848 s.
+
+``signoff run signoff/link_bridge.toml`` on it (not recorded) passed DRC, LVS,
+IR drop, power, crossings, clocks, equivalence, gate-level simulation,
+mutants and every slack item but two: the TX output hold at u_port2, -9.7 ps
+(53 of 174 endpoints), and one scan path at FF, -2.4 ps, from
+``u_rb1/gen_list[4].u_list/head_q[7]_reg`` to the SI pin of
+``u_run_control/core_run_q[1]_reg``, which has no cell between the two
+registers to step slower. The clock report read 577.5 ps of insertion and
+115.0 ps of skew across the hierarchy at SS, as the ninth run did.
+
+Two faults in the ECO stage showed on this layout. After a swap the timer
+updated arrivals incrementally but kept the generated clocks' source latency,
+so every TX path, captured by ``tx_clk``, read 5 to 6 ps off per swap on its
+clock branch:
+
+.. code-block:: none
+
+   swaptest: R -9.622136 15.985046                     (hold and setup, u_port2, ps)
+   swaptest: after swap to L -14.936996 21.755598
+   swaptest: after arrivals_invalid -8.440638 14.789003
+   swaptest before-spef: L -8.440638 14.789003          (swap made before reading the SPEF)
+
+The stage now invalidates arrivals in full after each swap on a clock branch
+and after each round (commit 807496e). And the trim chosen at the tree step
+for u_port2, an AND3x2, had no flavour that reached its window on the routed
+layout, so every trim is now an AND4x2 in its L flavour (commit 3bc4701),
+which leaves the ECO 6.6 ps more trim with R and 2.4 ps less with SL. The hold
+sessions may also step the launching register of a path that still misses
+hold (commit 390de24); on this layout that took the -2.4 ps scan path to
++1.8 ps.
+
+Eleventh attempt
+----------------
+
+The eleventh run restarted from the tenth's placement with the lockup taps
+aimed 40 ps after the top registers' estimate (commit 8b93089), and took the
+ECO stage of commit 390de24 for its final step. The taps now landed at 503 to
+523 ps (estimate), and the routed clock report passes:
+
+.. code-block:: none
+
+   link_bridge core_clk insertion from the top pin          SS        562.4    600  pass
+   link_bridge core_clk skew across the hierarchy           SS         65.9    100  pass
+   link_bridge core_clk skew across the hierarchy           FF         77.7    100  pass
+
+With arrivals invalidated after each swap, the ECO's TX figures agree with
+sign-off's to 0.1 ps: the stage read -5.7 ps at u_port2 after its fine
+steps, and sign-off read -5.69 ps (32 of 174 endpoints). The other three ports
+ended at +1.5 to +2.7 ps, and the FF scan path of the tenth run was mended by
+stepping its launching register. u_port2's trim was still the AND3x2 of the
+tree step, whose R flavour was the farthest it could go.
+
+Twelfth attempt
+---------------
+
+The twelfth run (commit 390de24) is the eleventh with every trim an AND4x2 in
+its L flavour. Stages 1 to 6 are the tenth run's, whose inputs hash equal at
+this commit, so make starts at the clock tree. The ECO stage read:
+
+.. code-block:: none
+
+   eco: u_port2_duty_trim TX hold/setup: AND4x2_ASAP7_75t_L -5.2/11.3, AND4x2_ASAP7_75t_R 0.6/4.9, AND4x2_ASAP7_75t_SL -6.5/12.8; keeps AND4x2_ASAP7_75t_R
+   eco: u_port2_clock_delay_19630 now BUFx4f_ASAP7_75t_SL, TX margin 2.3 ps
+   eco: round 3, 42 paths within 5.0 ps of setup, 0 cells swapped, worst setup 3.1 ps, worst hold 1.5 ps
+
+Detailed routing finished clean in 1,969 s, with no global-route overflow.
+Hold repair took 1,483 buffers at FF and 672 in the shift mode, and the ECO
+swapped 1,052 cells for setup.
+
+``signoff run signoff/link_bridge.toml --record`` (``runs/signoff.csv``):
+every slack item passes in both modes at SS, TT and FF (setup +3.0 ps, hold
++0.6 ps, the TX lanes through the partitions' views included), as do DRC, LVS,
+IR drop, power, crossings, clocks, equivalence, gate-level simulation,
+mutants (28 of 30, 18 of 20) and levels. The one failing item is the
+``tool:`` row for the 276 link ports, which signoff 1.6d still reports.
+
+The project's own scripts on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make clock-report``
+     - pass: core_clk insertion 562.4 ps SS and 354.9 ps FF from the top pin,
+       skew across the hierarchy 62.2 ps SS and 82.3 ps FF; each partition
+       under 300 ps from its pin with under 58 ps of skew
+   * - ``make flat-timing``
+     - pass in both modes at SS and FF: setup +5.7 ps (core_clk, SS), hold
+       +0.2 ps (core_clk and scan_clk, FF), TX lanes +14.4 ps of setup and
+       +27.4 ps of hold at SS
+   * - ``make lane-skew``
+     - pass at SS and FF for all four instances: RX clock and data within
+       40.6 ps (u_port1's frame lane, SS), capture-clock spread 45.2 ps, TX
+       within 14.3 ps of the midpoint
+   * - ``make layout-figures``
+     - pass: 52.95% outside the partitions, channels 6.05 and 11.46 um, SLVT
+       1.1% of 106,160 cells
+   * - ``make idle-power``
+     - pass: 2.466 of 42.583 mW, 5.79% (limit 15%)
+   * - ``make four-state``
+     - pass on RTL and the synthesized netlist, 0 of 16 outputs unknown
+
