@@ -45,6 +45,15 @@ stopped ``make`` with exit code 2:
 A limits file is sourced after the specification's limits and named in the
 table's heading, so a table made with one is never taken for the real one.
 
+Since commit 1ce884c flat timing counts a path with zero slack as met, as
+sign-off does: a latch that borrows shows exactly 0.0 ps at its D pin and
+passes the rest on, and the script had counted the rx_clk groups as failing
+for it. Run again on the eighth attempt's routed netlist and SPEF (``make
+flat-timing TOP_NETLIST=... TOP_SPEF=... MEASURE_CORNERS=SS
+MEASURE_MODES=func``), it still fails there, on the -62.3 ps of setup from
+the lockup latches (``setup core_clk -62.3 5 FAIL``), with the rx_clk groups
+at 0.0 ps passing.
+
 On the real inputs the scripts found these, which stand until the routed views
 are measured:
 
