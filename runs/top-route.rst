@@ -564,11 +564,17 @@ Hold repair took 1,483 buffers at FF and 672 in the shift mode, and the ECO
 swapped 1,052 cells for setup.
 
 ``signoff run signoff/link_bridge.toml --record`` (``runs/signoff.csv``):
-every slack item passes in both modes at SS, TT and FF (setup +3.0 ps, hold
-+0.6 ps, the TX lanes through the partitions' views included), as do DRC, LVS,
-IR drop, power, crossings, clocks, equivalence, gate-level simulation,
-mutants (28 of 30, 18 of 20) and levels. The one failing item is the
-``tool:`` row for the 276 link ports, which signoff 1.6d still reports.
+every slack item passes in both modes at SS, TT and FF (setup +3.0 ps at SS,
+hold +0.6 ps at FF into ``u_run_control/up_ready_q[1]_reg``, the TX lanes
+through the partitions' views included), as do DRC, LVS, IR drop, power,
+crossings, clocks, equivalence, gate-level simulation, mutants (28 of 30, 18
+of 20) and levels. The one failing item is the ``tool:`` row for the 276 link
+ports, which signoff 1.6d still reports. With ``signoff/pending`` cut down to
+that row, a second whole run gave:
+
+.. code-block:: none
+
+   SIGNOFF OPEN link_bridge (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The project's own scripts on the same layout:
 
@@ -596,4 +602,8 @@ The project's own scripts on the same layout:
      - pass: 2.466 of 42.583 mW, 5.79% (limit 15%)
    * - ``make four-state``
      - pass on RTL and the synthesized netlist, 0 of 16 outputs unknown
+   * - ``make scan-sim LEVEL=link_bridge``
+     - pass: 8 chains of 1,630 to 2,552 flops through the routed netlists of
+       both levels, 1,194 s. Its chain plan is the report of the global
+       placement, which this run took from the tenth run's identical stage
 

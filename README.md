@@ -15,14 +15,14 @@ release schedulers and an AHB-Lite register block.
 The partition is routed to GDS and signed off: `signoff run
 signoff/link_port.toml` gives `SIGNOFF PASS link_port` (run partition-route,
 commit 5cfd320, and again on the partition rebuilt at commit 078fb59). The top
-is routed to GDS with the four partitions (run top-route, eighth attempt,
-commit 912c290) and `signoff run signoff/link_bridge.toml --record` has judged
-it: `SIGNOFF FAIL link_bridge`, 24 checks passed. DRC, LVS, IR drop, power,
-crossings, clocks, equivalence, the bench on RTL and netlists, coverage and
-mutants pass; three timing items miss by 2.7 to 10.9 ps and one net's slew by
-5 ps, the top exceeds its utilization limit by 1.3 points, and the top's clock
-tree misses its insertion and cross-hierarchy skew targets
-(`runs/top-route.rst`, `signoff/pending`). The design is not signed off.
+is routed to GDS with the four partitions (run top-route, twelfth attempt,
+commit 390de24) and `signoff run signoff/link_bridge.toml --record` has judged
+it: every check passes but one item of the electrical check, the 276 link
+ports that meet a partition pin with no top-level buffer, which stands as a
+`tool:` row in `signoff/pending` (each has its buffer inside the partition).
+With that row the verdict is `SIGNOFF OPEN link_bridge`, so the design is not
+signed off. The project's own scripts all pass on the same layout
+(`runs/top-route.rst`).
 
 ## Targets and results
 
@@ -30,38 +30,38 @@ Partition figures are from run partition-route (commit 5cfd320): `signoff
 run signoff/link_port.toml --record` (SIGNOFF PASS, figures in
 `runs/signoff.csv`) and `make lane-skew clock-report layout-figures
 MEASURE_LEVEL=link_port` on the routed partition. Top figures are from the
-eighth attempt of run top-route (commit 912c290, `runs/top-route.rst`):
+twelfth attempt of run top-route (commit 390de24, `runs/top-route.rst`):
 sign-off's recorded run and `make lane-skew clock-report layout-figures
-flat-timing scan-sim idle-power` on its routed layout. `runs/runs.rst` lists every run.
-Timing is sign-off's: extracted parasitics, propagated clocks, 5% OCV, setup
-and hold at SS, TT and FF in both modes; at the top, sign-off times the
-partitions through their Liberty views, and `make flat-timing` reads both
-levels' netlists and parasitics. Figures that pass through the SRAMs rest on
-their typical-only model and are estimates.
+flat-timing scan-sim idle-power four-state` on its routed layout.
+`runs/runs.rst` lists every run. Timing is sign-off's: extracted parasitics,
+propagated clocks, 5% OCV, setup and hold at SS, TT and FF in both modes; at
+the top, sign-off times the partitions through their Liberty views, and `make
+flat-timing` reads both levels' netlists and parasitics. Figures that pass
+through the SRAMs rest on their typical-only model and are estimates.
 
 | target | limit | link_port | link_bridge |
 | --- | --- | --- | --- |
 | flit interval, worst port and direction (bench `workload`) | 2.0 core cycles | 2.000 | 2.000 |
 | RX pins to release-buffer write (bench `stream_one_domain`) | 18 core cycles | 13 | 13 |
-| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +0.4 ps (FF), setup met (latch borrowing to 0.0) | fails: TX output hold -3.2 ps SS, setup -2.7 ps SS (lockup latch to a partition scan input), shift setup -10.9 ps SS (scan_en); hold met elsewhere (sign-off, views); flat: -62.3 ps setup SS, -92.1 ps shift setup, -0.6 ps hold FF |
-| RX clock and data to each lane's capture flops | 60 ps | 43.5 ps SS, 18.1 ps FF (worst lane) | pass, 40.6 ps SS, all four instances |
-| RX capture-clock spread across a port's lanes | 80 ps | 45.8 ps SS, 23.6 ps FF | pass, 45.2 ps SS |
-| TX transitions from the midpoint between tx_clk edges | 70 ps | 26.8 ps SS, 6.9 ps FF | pass, 18.8 ps SS |
-| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 58.2 ps SS, 34.6 ps FF | fails: 172.0 ps SS, 108.5 ps FF across the hierarchy; under 58 ps within each instance |
-| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 302.3 ps SS | fails: 714.7 ps SS from the top pin (396.9 ps FF); under 300 ps from each partition pin |
-| rx_clk insertion | 350 ps | 310.5 ps SS | 308.5 to 309.9 ps SS |
+| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +0.4 ps (FF), setup met (latch borrowing to 0.0) | pass: setup +3.0 ps SS, hold +0.6 ps FF (sign-off, views); TX lanes +1.5 to +2.5 ps through the views at SS (ECO stage); flat: setup +5.7 ps SS, hold +0.2 ps FF |
+| RX clock and data to each lane's capture flops | 60 ps | 43.5 ps SS, 18.1 ps FF (worst lane) | pass, 40.6 ps SS, 18.3 ps FF, all four instances |
+| RX capture-clock spread across a port's lanes | 80 ps | 45.8 ps SS, 23.6 ps FF | pass, 45.2 ps SS, 23.0 ps FF |
+| TX transitions from the midpoint between tx_clk edges | 70 ps | 26.8 ps SS, 6.9 ps FF | pass, 14.3 ps SS, 10.2 ps FF |
+| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 58.2 ps SS, 34.6 ps FF | pass, 62.2 ps SS, 82.3 ps FF across the hierarchy; under 58 ps within each instance |
+| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 302.3 ps SS | pass, 562.4 ps SS from the top pin (354.9 ps FF); under 300 ps from each partition pin |
+| rx_clk insertion | 350 ps | 310.5 ps SS | 308.4 to 309.9 ps SS |
 | tx_clk insertion | 420 ps | 376.0 ps SS | 375.0 to 375.8 ps SS |
-| idle standard-cell power over full load, both levels | 15% | - | pass, 5.73% (2.442 of 42.635 mW, routed netlists of both levels, extracted parasitics) |
-| SLVT share of cells | 35% | 0.6% | 0.9% of all 110,847 cells of both levels |
-| utilization | 60% / 54% | 56.8% | fails: 55.3% (53.5% on the seventh attempt, with half the hold buffers) |
+| idle standard-cell power over full load, both levels | 15% | - | pass, 5.79% (2.466 of 42.583 mW, routed netlists of both levels, extracted parasitics) |
+| SLVT share of cells | 35% | 0.6% | 1.1% of all 106,160 cells of both levels |
+| utilization | 60% / 54% | 56.8% | pass, 52.95% |
 | channels | 12 um | - | 6.05 um between partitions, 11.46 um in SRAM pairs |
 | routing layers | M1-M5 / M1-M7 | M2-M5 | M2-M7 |
 | IR drop | 1.0% / 2.0% | 0.20% | pass (sign-off) |
 | DRC, LVS, router violations | none beyond a stock block | pass, 0 | pass, 0 |
-| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 12,765 | 59,883 (110,847 in all with the four partitions) |
+| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 12,765 | 55,177 (106,160 in all with the four partitions) |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all / control | 85% / 70% | 100% / 100% | 90% / 90% (27 of 30, 18 of 20) |
-| scan shift through every chain | pass | pass, 4 chains of 636 to 638 flops | pass, 8 chains through the partitions, routed netlists |
+| mutants caught, all / control | 85% / 70% | 100% / 100% | 93% / 90% (28 of 30, 18 of 20) |
+| scan shift through every chain | pass | pass, 4 chains of 636 to 638 flops | pass, 8 chains of 1,630 to 2,552 flops through the partitions, routed netlists |
 | four-state reset simulation, RTL and synthesized netlist | no output unknown | - | pass, 16 of 16 outputs known |
 
 ## Closed and open
@@ -74,20 +74,27 @@ Closed at this commit:
   per-lane table (RX clock and data within 43.5 ps, TX transitions within
   26.8 ps of the midpoint), core_clk skew 58.2 ps, insertion 302.3 ps
   (core_clk), 310.5 ps (rx_clk) and 376.0 ps (tx_clk), utilization 56.8%.
-- The top, `link_bridge`, from RTL to GDS by `make`: detailed routing clean
-  once the SRAMs' M4 pins sit on the M4 tracks (`runs/top-route.rst`), DRC,
-  LVS, IR drop, power, gate-level simulation and equivalence pass at sign-off,
-  the per-lane table of all four instances passes at SS and FF, and the scan
-  chains flush through the routed netlists of both levels.
+- The top, `link_bridge`, from RTL to GDS by `make` (twelfth attempt):
+  setup and hold in both modes at SS, TT and FF through the partitions'
+  views, the TX lanes included, DRC, LVS, IR drop, power, crossings, clocks,
+  equivalence, gate-level simulation, mutants and levels pass at sign-off.
+  Flat timing across the hierarchy passes in both modes at SS and FF, the
+  per-lane table of all four instances passes at SS and FF, the core_clk
+  tree meets its insertion (562.4 ps) and cross-hierarchy skew (62.2 ps SS,
+  82.3 ps FF) targets, utilization is 52.95%, the idle ratio 5.79%, and the
+  scan chains flush through the routed netlists of both levels.
 - Clock trees designed per level in `flow/<level>/clock.tcl`
   (`doc/spec.rst`, Clock trees): gates at their roots, one TX spine buffer
   for the 33 launch flops, the forwarded clock and the divider, RX lane data
-  matched to the capture clock, the partitions' `core_clk` and `scan_clk`
-  pins balanced against the top's registers, a duty-cycle trim at each
-  partition's `core_clk` pin that centres its TX lanes, double-spacing trunks.
+  matched to the capture clock, SLVT partition branches balanced against the
+  top's registers, lockup latches tapped where their falling edge meets the
+  registers, a duty-cycle trim at each partition's `core_clk` pin that
+  centres its TX lanes, double-spacing trunks.
+- `scan_en` through a buffer tree built by location at the top.
 - Repair one corner and one mode a session after the tree and after global
   routing, slew repair on the global routes, and a flavour-swap ECO on the
-  routed database (`flow/stages/eco.tcl`), which changes no placement or wire.
+  routed database (`flow/stages/eco.tcl`), which changes no placement or wire
+  and extracts with the same via resistances as sign-off.
 - The project's own checks, each seen to fail on a bad input: scan shift
   simulation through every chain, the four-state reset simulation (Icarus) of
   the RTL and the synthesized netlist, flat timing, the per-lane skew table,
@@ -98,32 +105,24 @@ Closed at this commit:
   state register, which synthesis had re-encoded into a code with no way out
   of the all-zero state.
 
-Open (each stands in `signoff/pending`):
-- The top's sign-off fails on three timing items through the partition
-  views: TX output hold -3.2 ps at SS (flat, the lanes have 22.8 ps of hold
-  and 18.2 ps of setup), setup -2.7 ps from a lockup latch into a partition's
-  scan input, which the views time in the functional mode, and shift setup
-  -10.9 ps from scan_en into u_port2; and on one net at 0.3247 ns of slew.
-- The top's utilization, 55.3% against 54%: the 20 ps hold margin that
-  cleared the seventh attempt's hold misses took 6,271 hold buffers in place
-  of 2,032.
-- The top's clock tree: core_clk reaches the top's clock pins at up to
-  714.7 ps from the top pin at SS (limit 600), and the skew across the
-  hierarchy is 172.0 ps at SS and 108.5 ps at FF (limit 100); the latest pins
-  are the top's lockup latches, the earliest the partitions' registers. Flat
-  timing shows -62.3 ps of setup at SS from those latches into the
-  partitions' scan inputs and -92.1 ps from scan_en into u_port2 in the shift
-  mode.
+Open:
 - The 276 link ports meet a partition pin with no top-level buffer; each has
   its own buffer inside the partition at that edge. This stands as a `tool:`
-  row: sign-off takes the partition pin for logic.
-- The top merges the partition built at commit 078fb59. The partition
-  rebuilt in a checkout of its own with the flow at commit ec7cc8d (slew
-  repair before detailed routing, the ECO stage) also gives `SIGNOFF PASS
-  link_port`; the chain-split change of commit 912c290 came after that
-  rebuild. `make signoff` has not been run in one piece from a clean checkout.
+  row in `signoff/pending`: sign-off takes the partition pin for logic, and
+  signoff 1.6d still does. It is the only item that keeps the top from
+  `SIGNOFF PASS`.
+- The top merges the partition built at commit 078fb59, whose timing views
+  come from an extraction without via resistances (commit 3c88166 added them
+  to the flow's extraction after that build). The partition rebuilt in a
+  checkout of its own with the flow at commit ec7cc8d also gives `SIGNOFF
+  PASS link_port`. A `make -k signoff` from a clean checkout at commit e60a2b5
+  rebuilt the partition and the top; the partition's sign-off passed in it
+  (MSIGN_RESULT). `make signoff` has not yet been run in one piece at this
+  commit, where it would rebuild the partition and its views with the via
+  resistances, so the top's TX window would be centred again by its ECO
+  stage on those views.
 - The partition and the top are off their planned sizes (20,000 and 16,000):
-  the partition places at 12,765 cells and the top at 55,448 (106,412 in all).
+  the partition places at 12,765 cells and the top at 55,177 (106,160 in all).
   The top's synthesized netlist stays inside 1.5 times its limits file, so
   the size check passes.
 - Four mutants of the top's configuration survive with the bars passed, 28 of
@@ -139,6 +138,11 @@ Open (each stands in `signoff/pending`):
   of the TX training pattern carries the marker, a phase that the interface
   leaves free because the FPGA's receiver finds it. An open gate costs idle
   power, which no bench run can see.
+- The TX window through the partitions' views is about 5 ps wide at SS, and
+  the twelfth attempt sits 1.5 to 2.5 ps inside it at each port. A layout
+  change that the ECO stage cannot re-centre with flavours (6.6 ps of trim
+  range) would show there first. The worst hold at sign-off is +0.6 ps at FF,
+  into ``u_run_control/up_ready_q[1]_reg``.
 
 ## RTL freeze
 
