@@ -116,11 +116,14 @@ Open:
   to the flow's extraction after that build). The partition rebuilt in a
   checkout of its own with the flow at commit ec7cc8d also gives `SIGNOFF
   PASS link_port`. A `make -k signoff` from a clean checkout at commit e60a2b5
-  rebuilt the partition and the top; the partition's sign-off passed in it
-  (MSIGN_RESULT). `make signoff` has not yet been run in one piece at this
-  commit, where it would rebuild the partition and its views with the via
-  resistances, so the top's TX window would be centred again by its ECO
-  stage on those views.
+  (the eighth attempt's flow) rebuilt the partition and the top from the
+  committed files; the partition's sign-off passed in it (`SIGNOFF PASS
+  link_port`, 25 checks) and the top was routed to GDS; its sign-off and
+  the scripts after it had not ended when this was written. `make signoff`
+  has not yet been run in one piece at this commit,
+  where it would rebuild the partition and its views with the via
+  resistances, so the top's TX window would be centred again by its ECO stage
+  on those views.
 - The partition and the top are off their planned sizes (20,000 and 16,000):
   the partition places at 12,765 cells and the top at 55,177 (106,160 in all).
   The top's synthesized netlist stays inside 1.5 times its limits file, so
