@@ -338,10 +338,10 @@ proc fall_latency {insts} {
 }
 
 # The lockup latches open on the falling edge, which ASAP7's buffers pass 2 to 3 ps later than the rising one: at
-# the end of the top's delay chain and tree, some 25 buffers deep, the latches closed 40 to 90 ps after the top's
-# registers (eighth attempt, 665 to 715 ps), the latest clock pins of the hierarchy. Each group of latches that
-# shares a clock net gets a buffer of its own, tapped from the buffer chain above that net at the first point
-# that brings its falling edge to the top registers' mean. The tap stays behind the clock gate, if there is one.
+# the end of the top's delay chain and tree, some 25 buffers deep, the latches opened 40 to 90 ps after the top's
+# registers took their edge (eighth attempt, 665 to 715 ps), the latest clock pins of the hierarchy. Each group of
+# latches that shares a clock net gets a buffer of its own, tapped from the buffer chain above that net at the
+# first point that brings its falling edge to the target. The tap stays behind the clock gate, if there is one.
 proc retap_lockups {target} {
   set block [ord::get_db_block]
   set groups {}
