@@ -551,7 +551,9 @@ Twelfth attempt
 
 The twelfth run (commit 390de24) is the eleventh with every trim an AND4x2 in
 its L flavour. Stages 1 to 6 are the tenth run's, whose inputs hash equal at
-this commit, so make starts at the clock tree. The ECO stage read:
+this commit, so make starts at the clock tree. Those stages ran with
+``NUM_THREADS=8`` and the clock tree onwards with ``NUM_THREADS=7``; placement
+and routing need not repeat exactly at another count. The ECO stage read:
 
 .. code-block:: none
 
