@@ -278,6 +278,18 @@ Area is standard-cell area.
      - 55,177
      - 7,152
 
+   * - make -k signoff, clean checkout (``make-signoff.rst``)
+     - e60a2b5
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of each, every own script
+     - -10.7 (shift SS, sign-off)
+     - not recorded
+     - -3.2 ps TX func SS (sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - not recorded
+     - 7,577
+
 Records:
 
 * ``first-synthesis.rst``: cell counts and the choice of ``NUM_DOMAINS``.
@@ -288,6 +300,8 @@ Records:
 * ``ci-checks.rst``: each CI flow check failing once on a damaged input.
 * ``measurement-checks.rst``: each measurement script failing once on a bad
   input.
+* ``make-signoff.rst``: ``make -k signoff`` in one piece from a clean checkout
+  at commit e60a2b5.
 * ``partition-route.rst``: the partition's clock tree, routing and sign-off,
   the failures on the way and their fixes.
 * ``top-clock-tree.rst``: the top's first clock tree and the changes that took

@@ -115,12 +115,11 @@ Open:
   come from an extraction without via resistances (commit 3c88166 added them
   to the flow's extraction after that build). The partition rebuilt in a
   checkout of its own with the flow at commit ec7cc8d also gives `SIGNOFF
-  PASS link_port`. A `make -k signoff` from a clean checkout at commit e60a2b5
-  (the eighth attempt's flow) rebuilt the partition and the top from the
-  committed files; the partition's sign-off passed in it (`SIGNOFF PASS
-  link_port`, 25 checks) and the top was routed to GDS; its sign-off and
-  the scripts after it had not ended when this was written. `make signoff`
-  has not yet been run in one piece at this commit,
+  PASS link_port`. `make -k signoff` ran in one piece from a clean checkout
+  at commit e60a2b5, the eighth attempt's flow (`runs/make-signoff.rst`):
+  `SIGNOFF PASS link_port`, and the top as on the eighth attempt, with 28
+  slew pins and one clock pin at 60.9 ps of slew at TT (limit 60) more.
+  `make signoff` has not yet been run in one piece at this commit,
   where it would rebuild the partition and its views with the via
   resistances, so the top's TX window would be centred again by its ECO stage
   on those views.
