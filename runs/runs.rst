@@ -248,7 +248,7 @@ Area is standard-cell area.
      - 4ee05ac
      - link_bridge
      - routed to GDS, 0 router violations (1,848 s), ECO (1,078 swaps), sign-off
-     - +3.6 (sign-off)
+     - +3.1 (sign-off)
      - 0.0
      - -9.7 ps TX func SS at u_port2, -2.4 ps func and shift FF (sign-off)
      - 0 (global route)
