@@ -135,6 +135,34 @@ proc tx_window {port} {
   return $window
 }
 
+# each flavour of an instance on a partition's clock branch tried against that partition's TX window; the one
+# that widens the margin, the worse of hold and setup, by more than gain ps over the best so far stays. Returns it,
+# its margin and the figures of every flavour tried
+proc best_tx_flavour {inst port gain} {
+  set original [[$inst getMaster] getName]
+  set base [regsub {_(R|L|SL)$} $original {}]
+  set best $original
+  lassign [tx_window $port] hold setup
+  set best_margin [expr {min($hold, $setup)}]
+  set tried [format "%s %.1f/%.1f" $original $hold $setup]
+  foreach flavour {_L _R _SL} {
+    set candidate $base$flavour
+    set master [[ord::get_db] findMaster $candidate]
+    if {$master eq "NULL" || $candidate eq $original} {
+      continue
+    }
+    swap_master $inst $master
+    lassign [tx_window $port] hold setup
+    append tried [format ", %s %.1f/%.1f" $candidate $hold $setup]
+    if {min($hold, $setup) > $best_margin + $gain} {
+      set best $candidate
+      set best_margin [expr {min($hold, $setup)}]
+    }
+  }
+  swap_master $inst [[ord::get_db] findMaster $best]
+  return [list $best $best_margin $tried]
+}
+
 set changes {}
 if {$corner eq "SS"} {
   # The duty trims ahead of each partition's core_clk pin (flow/link_bridge/clock.tcl) are chosen on placement
@@ -149,59 +177,22 @@ if {$corner eq "SS"} {
       }
       set touch [$gate isDoNotTouch]
       $gate setDoNotTouch 0
-      set original [[$gate getMaster] getName]
-      set base [regsub {_(R|L|SL)$} $original {}]
-      set best $original
-      lassign [tx_window $port] hold setup
-      set best_margin [expr {min($hold, $setup)}]
-      set tried [format "%s %.1f/%.1f" $original $hold $setup]
-      foreach flavour {_L _R _SL} {
-        set candidate $base$flavour
-        set master [[ord::get_db] findMaster $candidate]
-        if {$master eq "NULL" || $candidate eq $original} {
-          continue
-        }
-        swap_master $gate $master
-        lassign [tx_window $port] hold setup
-        append tried [format ", %s %.1f/%.1f" $candidate $hold $setup]
-        if {min($hold, $setup) > $best_margin} {
-          set best $candidate
-          set best_margin [expr {min($hold, $setup)}]
-        }
-      }
-      swap_master $gate [[ord::get_db] findMaster $best]
+      lassign [best_tx_flavour $gate $port 0.0] best tx_margin tried
       $gate setDoNotTouch $touch
       puts [format "eco: %s TX hold/setup: %s; keeps %s" [$gate getName] $tried $best]
     }
 
     # The trim's flavours move the window in steps of 5 to 15 ps. The branch's own buffers pass the falling edge 1.5
     # to 3 ps later than the rising one, depending on their flavour, so each in turn takes the flavour that widens
-    # the margin, for steps of about 1 ps.
+    # the margin by more than 0.2 ps, for steps of about 1 ps.
     foreach buffer [$block getInsts] {
       if {![regexp "^u_(u_)?port${port}_(clock_buffer|clock_delay|clock_top_delay)" [$buffer getName]]} {
         continue
       }
       set original [[$buffer getMaster] getName]
-      set base [regsub {_(R|L|SL)$} $original {}]
-      set best $original
-      lassign [tx_window $port] hold setup
-      set best_margin [expr {min($hold, $setup)}]
-      foreach flavour {_L _R _SL} {
-        set candidate $base$flavour
-        set master [[ord::get_db] findMaster $candidate]
-        if {$master eq "NULL" || $candidate eq $original} {
-          continue
-        }
-        swap_master $buffer $master
-        lassign [tx_window $port] hold setup
-        if {min($hold, $setup) > $best_margin + 0.2} {
-          set best $candidate
-          set best_margin [expr {min($hold, $setup)}]
-        }
-      }
-      swap_master $buffer [[ord::get_db] findMaster $best]
+      lassign [best_tx_flavour $buffer $port 0.2] best tx_margin
       if {$best ne $original} {
-        puts [format "eco: %s now %s, TX margin %.1f ps" [$buffer getName] $best $best_margin]
+        puts [format "eco: %s now %s, TX margin %.1f ps" [$buffer getName] $best $tx_margin]
       }
     }
   }
