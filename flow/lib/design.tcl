@@ -51,6 +51,16 @@ proc load_stage {db_file {corners SS}} {
   }
 }
 
+# a stage after the clock tree: the SDC read again with the tree taken as built, so that its port budgets count
+# from the tree's mean arrivals, and every clock propagated
+proc load_built_stage {db_file {corners SS}} {
+  load_stage $db_file $corners
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # cells added by a stage join the supply nets before the database is written
 proc save_stage {name} {
   global_connect

@@ -5,11 +5,7 @@ source $flow_dir/$::env(LEVEL)/clock.tcl
 
 # the shift mode's scan_clk reaches the registers of every level through the same trees as the functional clocks,
 # but the level's own paths to lower levels may need balancing of their own
-load_stage $out_dir/7_cts_built.odb
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+load_built_stage $out_dir/7_cts_built.odb
 estimate_parasitics -placement
 if {[info procs clock_balance_shift] ne ""} {
   clock_balance_shift

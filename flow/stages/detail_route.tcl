@@ -1,10 +1,6 @@
 source $::env(FLOW_DIR)/lib/design.tcl
 
-load_stage $out_dir/8_global_route_repaired.odb
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+load_built_stage $out_dir/8_global_route_repaired.odb
 
 # global routes again for the nets that repair added or changed
 set_global_routing_layer_adjustment $design_signal_layers $route_layer_adjustment

@@ -11,11 +11,7 @@ source $flow_dir/lib/extract.tcl
 #              and then in the shift mode.
 # Clock cells, fixed cells, sequential cells and macros keep their masters.
 set corner $::env(CORNER)
-load_stage $out_dir/$::env(IN_STAGE).odb $corner
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+load_built_stage $out_dir/$::env(IN_STAGE).odb $corner
 
 # Parasitics of the routed database, extracted once in a session of its own (ECO_EXTRACT=1) and written to a file:
 # extract_parasitics drops the router's patches from the database it runs on, and a database saved after it fails
@@ -30,6 +26,7 @@ if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
 read_spef $spef
 
 set swaps_file $out_dir/eco_swaps.txt
+set register_slack_file $out_dir/eco_register_slack.txt
 set faster {_R _L _L _SL}
 set slower {_SL _L _L _R}
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
@@ -207,6 +204,38 @@ if {$corner eq "SS"} {
     puts $stream [join $change " "]
   }
   close $stream
+
+  # The setup slack of each register at SS after the swaps, the worst over its outputs and the worst over its data
+  # inputs, for the hold sessions: a launching register steps slower there only with setup to spare at the corner
+  # where setup binds, which those sessions don't load.
+  set stream [open $register_slack_file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set out_slack 1e6
+    set in_slack 1e6
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name eq "CLK" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+      if {[llength $pin] != 1} {
+        error "eco: no timing pin for [$inst getName]/$pin_name"
+      }
+      set slack [get_property $pin slack_max]
+      if {[$iterm isOutputSignal]} {
+        set out_slack [expr {min($out_slack, $slack)}]
+      } else {
+        set in_slack [expr {min($in_slack, $slack)}]
+      }
+    }
+    # a Tcl list a line: register names hold brackets and may hold backslashes
+    puts $stream [list [$inst getName] [format %.1f $out_slack] [format %.1f $in_slack]]
+  }
+  close $stream
 } else {
   # only cells that the setup session made faster go back, and none past the flavour that it found
   set original {}
@@ -227,24 +256,45 @@ if {$corner eq "SS"} {
   set changes [swap_rounds [list -path_delay min -slack_max 0] $slower made_faster "missing hold"]
 
   # Hold misses that remain go to cells on short paths, the launching register included (a scan path is often that
-  # register and a wire): a cell whose every path has 600 ps of setup slack at FF has at most some 400 ps of delay
-  # behind it, under 750 at SS, so one step slower keeps setup there.
+  # register and a wire). A gate whose every path has 600 ps of setup slack at FF has at most some 400 ps of delay
+  # behind it, under 750 at SS, so one step slower keeps setup there. A register steps with 50 ps of setup to spare
+  # at SS in the functional mode, at its outputs and at its data inputs, as the setup session recorded them: a step
+  # adds a few picoseconds to its clock-to-output and setup time. The shift session times no functional path, so the
+  # FF figure alone would let it step a register whose functional setup is tight at SS.
+  if {![file exists $register_slack_file]} {
+    error "eco: no $register_slack_file from the setup session"
+  }
+  set register_slack {}
+  set stream [open $register_slack_file]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] == 3} {
+      dict set register_slack [lindex $line 0] [lrange $line 1 2]
+    } elseif {$line ne ""} {
+      error "eco: unparsed line in $register_slack_file: $line"
+    }
+  }
+  close $stream
   set swap_launch_registers 1
   proc short_path_cell {inst} {
-    set pin [dict get $::cell_pins [$inst getName]]
-    if {[get_property $pin slack_max] < 600.0} {
+    set name [$inst getName]
+    if {![[$inst getMaster] isSequential]} {
+      return [expr {[get_property [dict get $::cell_pins $name] slack_max] >= 600.0}]
+    }
+    if {![dict exists $::register_slack $name]} {
+      error "eco: $name is not in the setup session's register record"
+    }
+    lassign [dict get $::register_slack $name] out_slack in_slack
+    if {$out_slack < 50.0 || $in_slack < 50.0} {
       return 0
     }
-    # a register's own setup time grows with the step too: its data inputs keep 100 ps at FF
-    if {[[$inst getMaster] isSequential]} {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
-          continue
-        }
-        set input [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {[llength $input] != 1 || [get_property $input slack_max] < 100.0} {
-          return 0
-        }
+    # a register's own setup time grows with the step too: its data inputs keep 100 ps at FF in this mode as well
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set input [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $input] != 1 || [get_property $input slack_max] < 100.0} {
+        return 0
       }
     }
     return 1

@@ -1,11 +1,7 @@
 source $::env(FLOW_DIR)/lib/design.tcl
 source $flow_dir/lib/extract.tcl
 
-load_stage $out_dir/8_eco.odb
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+load_built_stage $out_dir/8_eco.odb
 
 # database and DEF before extraction, which drops the router's patches. global_connect passes over dont_touch
 # cells (ODB-0383), such as the top's duty trims, which the clock stage adds after the grid is built

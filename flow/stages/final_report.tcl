@@ -2,11 +2,7 @@ source $::env(FLOW_DIR)/lib/design.tcl
 
 # the routed database at one more corner, with the extracted parasitics
 set corner $::env(CORNER)
-load_stage $out_dir/final.odb $corner
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+load_built_stage $out_dir/final.odb $corner
 read_spef $out_dir/final.spef
 
 set name 9_final_$corner

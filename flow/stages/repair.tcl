@@ -3,11 +3,7 @@ source $::env(FLOW_DIR)/lib/design.tcl
 # one corner a session: with two loaded, the forwarded clock's latency mixes them and shows TX misses of up to
 # 190 ps that neither corner has on its own
 set corner $::env(CORNER)
-load_stage $out_dir/$::env(IN_STAGE).odb $corner
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+load_built_stage $out_dir/$::env(IN_STAGE).odb $corner
 
 # extra hold margin on some input ports' paths, as an earlier minimum input delay in this session only
 if {[info exists repair_input_hold_margins]} {

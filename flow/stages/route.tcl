@@ -1,10 +1,6 @@
 source $::env(FLOW_DIR)/lib/design.tcl
 
-load_stage $out_dir/7_cts.odb
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+load_built_stage $out_dir/7_cts.odb
 
 # scan_clk reaches only the root clock muxes, so buffer_ports takes it for a clock and leaves it without the port
 # buffer that every other switching port has
