@@ -164,7 +164,14 @@ proc port_flops {port {depth 2}} {
       }
     }
   }
-  return [lsort -unique $flops]
+  return [sort_by_name $flops]
+}
+
+# instances once each, in the order of their names: a list of OpenDB handles sorts by memory address, which changes
+# from run to run, and the order in which loads join a net changes its routes
+proc sort_by_name {insts} {
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique [lmap inst $insts {$inst getName}]] {$block findInst $name}]
 }
 
 proc pin_x {pin} {

@@ -23,7 +23,7 @@ proc tx_launch_sinks {} {
   foreach pin [concat [bus_bits tx_data 32] tx_frame tx_clk] {
     lappend flops {*}[port_flops $pin]
   }
-  return [lsort -unique $flops]
+  return [sort_by_name $flops]
 }
 
 proc clock_prepare {} {
