@@ -5,8 +5,9 @@ The partition was taken from its placed database through the clock tree,
 global and detailed routing, extraction and GDS three times. The first two
 routed databases failed sign-off, and their failures decided the flow changes
 below. The third, built at commit 5cfd320 with the scan_clk port buffer added
-in ``flow/stages/route.tcl``, gave ``SIGNOFF PASS link_port`` (the figures in
-``runs/signoff.csv``).
+in ``flow/stages/route.tcl``, gave ``SIGNOFF PASS link_port``. ``runs/signoff.csv`` now holds
+the figures of the partition built by ``make -k signoff`` at commit 525486d
+(``runs/make-signoff.rst``), which also passes.
 
 Clock tree
 ----------

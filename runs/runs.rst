@@ -266,7 +266,7 @@ Area is standard-cell area.
      - 0 (router); sign-off DRC and LVS pass
      - 55,177
      - 7,149
-   * - top-route, twelfth attempt (sign-off recorded in ``signoff.csv``)
+   * - top-route, twelfth attempt
      - 390de24
      - link_bridge
      - routed to GDS, 0 router violations (1,969 s), ECO (1,052 swaps), sign-off
@@ -289,6 +289,29 @@ Area is standard-cell area.
      - 0 (router); sign-off DRC and LVS pass
      - not recorded
      - 7,577
+   * - make -k signoff, clean checkout (``make-signoff.rst``)
+     - fa6bc61
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of each, every own script
+     - +2.5 (sign-off)
+     - 0.0
+     - +0.14 ps (sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - 55,196
+     - 7,151
+   * - make -k signoff, clean checkout (``make-signoff.rst``; sign-off
+       recorded in ``signoff.csv``)
+     - 525486d
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of each, every own script
+     - +3.0 (sign-off)
+     - 0.0
+     - +1.4 ps (sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - 55,202
+     - 7,152
 
 Records:
 
@@ -301,7 +324,8 @@ Records:
 * ``measurement-checks.rst``: each measurement script failing once on a bad
   input.
 * ``make-signoff.rst``: ``make -k signoff`` in one piece from a clean checkout
-  at commit e60a2b5.
+  at commits e60a2b5, fa6bc61 and 525486d, and a second build at 525486d that
+  repeated the first byte for byte.
 * ``partition-route.rst``: the partition's clock tree, routing and sign-off,
   the failures on the way and their fixes.
 * ``top-clock-tree.rst``: the top's first clock tree and the changes that took

@@ -565,9 +565,10 @@ Detailed routing finished clean in 1,969 s, with no global-route overflow.
 Hold repair took 1,483 buffers at FF and 672 in the shift mode, and the ECO
 swapped 1,052 cells for setup.
 
-``signoff run signoff/link_bridge.toml --record`` (``runs/signoff.csv``):
-every slack item passes in both modes at SS, TT and FF (setup +3.0 ps at SS,
-hold +0.6 ps at FF into ``u_run_control/up_ready_q[1]_reg``, the TX lanes
+``signoff run signoff/link_bridge.toml --record`` (recorded then in
+``runs/signoff.csv``, which now holds the figures of the ``make -k signoff``
+run at commit 525486d in ``runs/make-signoff.rst``): every slack item passes
+in both modes at SS, TT and FF (setup +3.0 ps at SS, hold +0.6 ps at FF into ``u_run_control/up_ready_q[1]_reg``, the TX lanes
 through the partitions' views included), as do DRC, LVS, IR drop, power,
 crossings, clocks, equivalence, gate-level simulation, mutants (28 of 30, 18
 of 20) and levels. The one failing item is the ``tool:`` row for the 276 link

@@ -12,27 +12,26 @@ release schedulers and an AHB-Lite register block.
 
 ![link_bridge routed, M1 to M7, with the four partitions](runs/images/link_bridge_route.png)
 
-The partition is routed to GDS and signed off: `signoff run
-signoff/link_port.toml` gives `SIGNOFF PASS link_port` (run partition-route,
-commit 5cfd320, and again on the partition rebuilt at commit 078fb59). The top
-is routed to GDS with the four partitions (run top-route, twelfth attempt,
-commit 390de24) and `signoff run signoff/link_bridge.toml --record` has judged
-it: every check passes but one item of the electrical check, the 276 link
-ports that meet a partition pin with no top-level buffer, which stands as a
-`tool:` row in `signoff/pending` (each has its buffer inside the partition).
-With that row the verdict is `SIGNOFF OPEN link_bridge`, so the design is not
-signed off. The project's own scripts all pass on the same layout
-(`runs/top-route.rst`).
+`make -k signoff` builds both levels from a clean checkout to GDS and judges
+them; at commit 525486d it ran in one piece in 147 minutes at 8 threads
+(`runs/make-signoff.rst`), and a second build in another clone repeated it
+byte for byte. The partition is signed off: `SIGNOFF PASS link_port`. At the
+top, `signoff run signoff/link_bridge.toml --record` passes every check but
+one item of the electrical check, the 276 link ports that meet a partition
+pin with no top-level buffer, which stands as a `tool:` row in
+`signoff/pending` (each has its buffer inside the partition). With that row
+the verdict is `SIGNOFF OPEN link_bridge`, so the design is not signed off.
+The project's own scripts all pass on the same layout.
 
 ## Targets and results
 
 Partition figures are from run partition-route (commit 5cfd320): `signoff
-run signoff/link_port.toml --record` (SIGNOFF PASS, figures in
-`runs/signoff.csv`) and `make lane-skew clock-report layout-figures
-MEASURE_LEVEL=link_port` on the routed partition. Top figures are from the
-twelfth attempt of run top-route (commit 390de24, `runs/top-route.rst`):
-sign-off's recorded run and `make lane-skew clock-report layout-figures
-flat-timing scan-sim idle-power four-state` on its routed layout.
+run signoff/link_port.toml --record` (SIGNOFF PASS) and `make lane-skew
+clock-report layout-figures MEASURE_LEVEL=link_port` on the routed partition;
+the partition built at commit 525486d passes sign-off too, with hold +0.29 ps.
+Top figures are from `make -k signoff` at commit 525486d
+(`runs/make-signoff.rst`): sign-off's recorded run (`runs/signoff.csv`) and
+the scripts that the target runs on its routed layout.
 `runs/runs.rst` lists every run. Timing is sign-off's: extracted parasitics,
 propagated clocks, 5% OCV, setup and hold at SS, TT and FF in both modes; at
 the top, sign-off times the partitions through their Liberty views, and `make
@@ -43,22 +42,22 @@ through the SRAMs rest on their typical-only model and are estimates.
 | --- | --- | --- | --- |
 | flit interval, worst port and direction (bench `workload`) | 2.0 core cycles | 2.000 | 2.000 |
 | RX pins to release-buffer write (bench `stream_one_domain`) | 18 core cycles | 13 | 13 |
-| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +0.4 ps (FF), setup met (latch borrowing to 0.0) | pass: setup +3.0 ps SS, hold +0.6 ps FF (sign-off, views); TX lanes +1.5 to +2.5 ps through the views at SS (ECO stage); flat: setup +5.7 ps SS, hold +0.2 ps FF |
-| RX clock and data to each lane's capture flops | 60 ps | 43.5 ps SS, 18.1 ps FF (worst lane) | pass, 40.6 ps SS, 18.3 ps FF, all four instances |
-| RX capture-clock spread across a port's lanes | 80 ps | 45.8 ps SS, 23.6 ps FF | pass, 45.2 ps SS, 23.0 ps FF |
-| TX transitions from the midpoint between tx_clk edges | 70 ps | 26.8 ps SS, 6.9 ps FF | pass, 14.3 ps SS, 10.2 ps FF |
-| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 58.2 ps SS, 34.6 ps FF | pass, 62.2 ps SS, 82.3 ps FF across the hierarchy; under 58 ps within each instance |
-| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 302.3 ps SS | pass, 562.4 ps SS from the top pin (354.9 ps FF); under 300 ps from each partition pin |
-| rx_clk insertion | 350 ps | 310.5 ps SS | 308.4 to 309.9 ps SS |
-| tx_clk insertion | 420 ps | 376.0 ps SS | 375.0 to 375.8 ps SS |
-| idle standard-cell power over full load, both levels | 15% | - | pass, 5.79% (2.466 of 42.583 mW, routed netlists of both levels, extracted parasitics) |
-| SLVT share of cells | 35% | 0.6% | 1.1% of all 106,160 cells of both levels |
+| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +0.4 ps (FF), setup met (latch borrowing to 0.0) | pass: setup +3.0 ps SS, hold +1.4 ps (sign-off, views); TX lanes +1.4 to +2.6 ps through the views at SS (ECO stage); flat: setup +5.6 ps SS, hold +0.1 ps FF |
+| RX clock and data to each lane's capture flops | 60 ps | 43.5 ps SS, 18.1 ps FF (worst lane) | pass, 39.5 ps SS, 18.5 ps FF, all four instances |
+| RX capture-clock spread across a port's lanes | 80 ps | 45.8 ps SS, 23.6 ps FF | pass, 45.2 ps SS, 23.1 ps FF |
+| TX transitions from the midpoint between tx_clk edges | 70 ps | 26.8 ps SS, 6.9 ps FF | pass, 14.5 ps SS, 10.2 ps FF |
+| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 58.2 ps SS, 34.6 ps FF | pass, 60.9 ps SS, 76.4 ps FF across the hierarchy; under 58 ps within each instance |
+| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 302.3 ps SS | pass, 559.6 ps SS from the top pin (348.9 ps FF); under 300 ps from each partition pin |
+| rx_clk insertion | 350 ps | 310.5 ps SS | 308.5 to 310.0 ps SS |
+| tx_clk insertion | 420 ps | 376.0 ps SS | 375.0 to 375.7 ps SS |
+| idle standard-cell power over full load, both levels | 15% | - | pass, 5.78% (2.462 of 42.576 mW, routed netlists of both levels, extracted parasitics) |
+| SLVT share of cells | 35% | 0.6% | 1.1% of all 106,166 cells of both levels |
 | utilization | 60% / 54% | 56.8% | pass, 52.95% |
 | channels | 12 um | - | 6.05 um between partitions, 11.46 um in SRAM pairs |
 | routing layers | M1-M5 / M1-M7 | M2-M5 | M2-M7 |
 | IR drop | 1.0% / 2.0% | 0.20% | pass (sign-off) |
 | DRC, LVS, router violations | none beyond a stock block | pass, 0 | pass, 0 |
-| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 12,765 | 55,177 (106,160 in all with the four partitions) |
+| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 12,765 | 55,202 (106,166 in all with the four partitions) |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all / control | 85% / 70% | 100% / 100% | 93% / 90% (28 of 30, 18 of 20) |
 | scan shift through every chain | pass | pass, 4 chains of 636 to 638 flops | pass, 8 chains of 1,630 to 2,552 flops through the partitions, routed netlists |
@@ -74,15 +73,20 @@ Closed at this commit:
   per-lane table (RX clock and data within 43.5 ps, TX transitions within
   26.8 ps of the midpoint), core_clk skew 58.2 ps, insertion 302.3 ps
   (core_clk), 310.5 ps (rx_clk) and 376.0 ps (tx_clk), utilization 56.8%.
-- The top, `link_bridge`, from RTL to GDS by `make` (twelfth attempt):
+- The top, `link_bridge`, from RTL to GDS by `make` (`make -k signoff` at
+  commit 525486d):
   setup and hold in both modes at SS, TT and FF through the partitions'
   views, the TX lanes included, DRC, LVS, IR drop, power, crossings, clocks,
   equivalence, gate-level simulation, mutants and levels pass at sign-off.
   Flat timing across the hierarchy passes in both modes at SS and FF, the
   per-lane table of all four instances passes at SS and FF, the core_clk
-  tree meets its insertion (562.4 ps) and cross-hierarchy skew (62.2 ps SS,
-  82.3 ps FF) targets, utilization is 52.95%, the idle ratio 5.79%, and the
+  tree meets its insertion (559.6 ps) and cross-hierarchy skew (60.9 ps SS,
+  76.4 ps FF) targets, utilization is 52.95%, the idle ratio 5.78%, and the
   scan chains flush through the routed netlists of both levels.
+- `make -k signoff` from a clean checkout, in one piece at commit 525486d,
+  and repeatable: a second build at the same commit and thread count gave
+  byte-identical databases, netlists and views at both levels
+  (`runs/make-signoff.rst`).
 - Clock trees designed per level in `flow/<level>/clock.tcl`
   (`doc/spec.rst`, Clock trees): gates at their roots, one TX spine buffer
   for the 33 launch flops, the forwarded clock and the divider, RX lane data
@@ -111,20 +115,11 @@ Open:
   row in `signoff/pending`: sign-off takes the partition pin for logic, and
   signoff 1.6d still does. It is the only item that keeps the top from
   `SIGNOFF PASS`.
-- The top merges the partition built at commit 078fb59, whose timing views
-  come from an extraction without via resistances (commit 3c88166 added them
-  to the flow's extraction after that build). The partition rebuilt in a
-  checkout of its own with the flow at commit ec7cc8d also gives `SIGNOFF
-  PASS link_port`. `make -k signoff` ran in one piece from a clean checkout
-  at commit e60a2b5, the eighth attempt's flow (`runs/make-signoff.rst`):
-  `SIGNOFF PASS link_port`, and the top as on the eighth attempt, with 28
-  slew pins and one clock pin at 60.9 ps of slew at TT (limit 60) more.
-  `make signoff` has not yet been run in one piece at this commit,
-  where it would rebuild the partition and its views with the via
-  resistances, so the top's TX window would be centred again by its ECO stage
-  on those views.
+- Builds repeat only at the same thread count: the runs at other counts
+  (`runs/make-signoff.rst`, commit e60a2b5 at 4 threads) placed and routed
+  differently in detail, which moved slews and one clock slew by a few ps.
 - The partition and the top are off their planned sizes (20,000 and 16,000):
-  the partition places at 12,765 cells and the top at 55,177 (106,160 in all).
+  the partition places at 12,765 cells and the top at 55,202 (106,166 in all).
   The top's synthesized netlist stays inside 1.5 times its limits file, so
   the size check passes.
 - Four mutants of the top's configuration survive with the bars passed, 28 of
@@ -141,10 +136,11 @@ Open:
   leaves free because the FPGA's receiver finds it. An open gate costs idle
   power, which no bench run can see.
 - The TX window through the partitions' views is about 5 ps wide at SS, and
-  the twelfth attempt sits 1.5 to 2.5 ps inside it at each port. A layout
-  change that the ECO stage cannot re-centre with flavours (6.6 ps of trim
-  range) would show there first. The worst hold at sign-off is +0.6 ps at FF,
-  into ``u_run_control/up_ready_q[1]_reg``.
+  the layout of commit 525486d sits 1.4 to 2.6 ps inside it at each port. A
+  layout change that the ECO stage cannot re-centre with flavours (6.6 ps of
+  trim range) would show there first. Hold at sign-off is +1.4 ps at worst,
+  and flat timing reads +0.1 ps at FF in both modes: the ECO mends hold to
+  zero slack, not to a margin, on parasitics that match sign-off's.
 
 ## RTL freeze
 
