@@ -136,8 +136,11 @@ compared: ``SIGNOFF PASS link_port: 26 passed`` (figures in
 ``runs/signoff.csv``). The top's run there was first started while the
 partition's was still running, and failed ``levels`` (no run of its own had
 judged the partition's GDS yet) with the partitions' power left out of its
-total (85.0 mW); it is run again after the partition's, in the order that
-``make signoff`` keeps.
+total (85.0 mW). Run again after the partition's, in the order that
+``make signoff`` keeps, it gave ``SIGNOFF OPEN link_bridge (not signed off):
+28 passed; open: electrical`` (lock and levels passed, power 106.7 mW, setup
++3.0 ps, hold +1.4 ps), with the link ports' ``tool:`` row the one item
+open; its figures are the top's rows of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

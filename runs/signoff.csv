@@ -8,19 +8,19 @@ link_bridge,bench_load_end_ns,6325.5
 link_bridge,bench_load_start_ns,1725.5
 link_bridge,bench_rx_to_buffer_cycles,13
 link_bridge,bench_stream_interval_cycles,2
-link_bridge,cell_area_um2,7151.75
+link_bridge,cell_area_um2,7152
 link_bridge,core_area_um2,32915.8
 link_bridge,die_area_um2,33704.3
 link_bridge,excepted_endpoints,1290
 link_bridge,exceptions,20
-link_bridge,hold_slack_ns,0.000565
+link_bridge,hold_slack_ns,0.00144
 link_bridge,max_delays_ns,11
 link_bridge,period_ns,1
-link_bridge,power_mw,106.701
-link_bridge,setup_slack_ns,0.003005
+link_bridge,power_mw,106.694
+link_bridge,setup_slack_ns,0.00296
 link_bridge,synth_cells,54777
 link_bridge,timed_endpoints,36209
-link_bridge,wire_length_um,351961
+link_bridge,wire_length_um,351661
 link_port,bench_cycles,9223
 link_port,bench_flit_interval_cycles,2
 link_port,bench_idle_end_ns,8858.5
@@ -35,11 +35,11 @@ link_port,core_area_um2,3457.21
 link_port,die_area_um2,3732.48
 link_port,excepted_endpoints,338
 link_port,exceptions,23
-link_port,hold_slack_ns,0.000386
+link_port,hold_slack_ns,0.000293
 link_port,max_delays_ns,11
 link_port,period_ns,1
-link_port,power_mw,5.41137
+link_port,power_mw,5.41184
 link_port,setup_slack_ns,0
 link_port,synth_cells,12512
 link_port,timed_endpoints,13138
-link_port,wire_length_um,55994.6
+link_port,wire_length_um,55982.7
