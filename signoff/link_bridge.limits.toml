@@ -81,3 +81,9 @@ load_ff = 2.0
 [[goal]]
 figure = "bench_flit_interval_cycles"
 max = 2.0
+
+# outline at 54% utilization of the top's routed cells, taps and SRAMs (9,524 um2) outside four 60% partitions:
+# 177.12 x 184.14 um
+[[goal]]
+figure = "die_area_um2"
+max = 32650

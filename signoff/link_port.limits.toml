@@ -53,3 +53,8 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+
+# outline at 60% utilization of the frozen design's routed cells and taps (1,963 um2): 84.24 x 42.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 3550

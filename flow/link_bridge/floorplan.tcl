@@ -12,11 +12,12 @@ proc floorplan {} {
   set east_x [snap_up [expr {$west_x + $partition_width + $::partition_gap}] $grid]
   set die_width [expr {$east_x + $partition_width + $west_x}]
 
-  # die height from the top's cells and SRAMs at the target utilization outside the partitions
-  set top_area [expr {([standard_cell_area] + [macro_area] - [llength $partitions] * $partition_width * $partition_height) / $::floorplan_utilization}]
-  set die_area [expr {$top_area + [llength $partitions] * $partition_width * $partition_height}]
+  # band height from the top's cells and SRAMs at the target utilization of the core outside the partitions
+  set partition_area [expr {[llength $partitions] * $partition_width * $partition_height}]
+  set top_area [expr {([standard_cell_area] + [macro_area] - $partition_area) / $::floorplan_utilization}]
+  set core_width [expr {$die_width - 2 * $margin}]
   set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
-  set band [expr {$die_area / $die_width - 2 * $margin - 2 * $partition_height}]
+  set band [expr {($top_area + $partition_area) / $core_width - 2 * $partition_height}]
   set band [expr {max($band, $sram_height + 4 * $::macro_halo)}]
   set band [snap_up $band [expr {2 * $::kit_row_height}]]
   set die_height [expr {2 * $margin + 2 * $partition_height + $band}]

@@ -18,9 +18,10 @@ set synth_macro_libs [list $kit_dir/lib/NLDM/fakeregfile_128x64.lib]
 set synth_stubs [list $partition_dir/link_port_ports.v]
 
 # floorplan
-# sized below the 54% limit: placement buffering adds about 2.3 points (54.8% placed from 52.5%), and the clock
-# tree and the SRAM hold buffers about 1.5 more
-set floorplan_utilization 0.49
+# the core outside the partitions is sized for 54% of the routed cells, taps and SRAMs: placement buffering, the
+# clock tree and the SRAM hold buffers made them 1.025 times the synthesized cells and SRAMs in the build at commit
+# 525486d (9,524 against 9,290 um2)
+set floorplan_utilization 0.527
 set floorplan_margin 1.08
 set partition_master link_port
 set partition_gap 6.0

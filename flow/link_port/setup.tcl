@@ -13,9 +13,9 @@ set synth_macro_libs {}
 set synth_stubs {}
 
 # floorplan
-# synthesized cells at 55% of the core: taps, the clock tree, the RX lane delays and hold buffers add about
-# six points below the 60% limit
-set floorplan_utilization 0.55
+# the core is sized for 60% of the routed cells and taps: taps, the clock tree, the RX lane delays and hold buffers
+# made them 1.044 times the synthesized area in the build at commit 525486d (1,963 against 1,880 um2)
+set floorplan_utilization 0.575
 set floorplan_aspect 0.5
 set floorplan_margin 1.08
 set pin_vertical_layer M5
