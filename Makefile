@@ -283,7 +283,7 @@ measure: flat-timing lane-skew clock-report layout-figures
 # the test command of README.md: bench on RTL, the partition flow checks, early sign-off of both levels
 SIGNOFF_OUT := build/ci
 .PHONY: check check-bench check-mutants check-coverage check-early model
-check: check-bench check-mutants check-coverage ci-flow check-early
+check: check-bench check-mutants check-coverage ci-flow check-early check-scan-plan
 
 check-bench:
 	signoff run signoff/link_bridge.toml --only lock,design,bench --out $(SIGNOFF_OUT)/link_bridge_bench
@@ -299,6 +299,11 @@ check-coverage:
 check-early: build/link_port/5_global_place.odb build/link_bridge/1_synth.v
 	signoff run signoff/link_port.toml --early build/link_port/5_global_place.odb --out $(SIGNOFF_OUT)/link_port_early
 	signoff run signoff/link_bridge.toml --early build/link_bridge/1_synth.v --out $(SIGNOFF_OUT)/link_bridge_early
+
+# the top's scan plan against the scan targets, from its synthesized netlist and the partition's placed chains
+.PHONY: check-scan-plan
+check-scan-plan: build/link_port/5_global_place.odb build/link_bridge/1_synth.v
+	tclsh scripts/check_scan_plan.tcl
 
 model:
 	$(MAKE) -C model
@@ -340,7 +345,7 @@ idle-power:
 # every level from the committed files to GDS, sign-off of each level with its figures recorded, then the
 # project's own checks on the routed views; run it with make -k so that one failure doesn't hide the others
 .PHONY: signoff signoff-link_port signoff-link_bridge signoff-scan
-signoff: signoff-link_port signoff-link_bridge signoff-scan four-state measure idle-power
+signoff: signoff-link_port signoff-link_bridge signoff-scan four-state measure idle-power handoff
 
 signoff-link_port: build/link_port/final.gds build/link_port/link_port.lef
 	signoff run signoff/link_port.toml --record
@@ -351,3 +356,5 @@ signoff-link_bridge: build/link_bridge/final.gds signoff-link_port
 signoff-scan: build/link_port/final.odb build/link_bridge/final.odb
 	$(MAKE) scan-sim LEVEL=link_port
 	$(MAKE) scan-sim LEVEL=link_bridge
+
+include handoff.mk

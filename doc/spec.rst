@@ -811,9 +811,20 @@ partitions (6.05 um) and between the pin edges of each SRAM pair (11.5 um), both
 under the 12 um limit. The band between the SRAMs and the partitions, and
 between SRAM pairs, is the top's own placement region and not a channel.
 
-The die sizes are set by the flow from the synthesized cell area
-(``flow/link_port/floorplan.tcl`` and ``flow/link_bridge/floorplan.tcl``), so
-they follow ``NUM_DOMAINS`` without a hand-set figure.
+Utilization in the targets is the density that each outline is sized for, not
+a ceiling: a level's routed cells, taps and macros over its core less the
+partition footprints should come to 60% in the partition and 54% at the top.
+The outline grows in whole steps, two rows of the partition die and two rows of
+the top's band, so the measured figure may lie off the target by at most what
+one step moves it (about 1.6 points in the partition and 0.3 points at the
+top). The layout check (``make layout-figures``) fails a figure outside that,
+a loose outline as well as a tight one.
+
+The flow sizes each die from the synthesized cell area
+(``flow/link_port/floorplan.tcl`` and ``flow/link_bridge/floorplan.tcl``). The
+setting that it divides by is the target scaled by the routed-to-synthesized
+area ratio of the last full build, since taps, the clock tree, the RX lane
+delays and the hold buffers are added after the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -823,42 +834,25 @@ they follow ``NUM_DOMAINS`` without a hand-set figure.
      - Rule
    * - partition die
      - 2:1, grown in steps of two rows until the core (die less a 1.08 um
-       margin) holds the synthesized cells at 55%, giving 86.40 x 43.20 um;
-       taps, the clock tree, the RX lane delays and hold buffers bring it to
-       about 57%, under the 60% limit
+       margin) holds the synthesized cells at 57.5%, which is 60% scaled by
+       the ratio 1.044 of routed cells and taps (1,963 um2) to synthesized
+       cells (1,880 um2) at commit 525486d. That gives 84.24 x 42.12 um.
    * - top die width
-     - two partitions and a 6.048 um gap, with margins on the 0.432 um grid,
-       181.44 um
-   * - top region
-     - (top cells + SRAMs) / 0.49, the die less the four partition footprints;
-       placement buffering, the clock tree and the SRAM hold buffers add
-       about four points, under the 54% limit
+     - two partitions and a 6 um gap, with margins, on the 0.432 um grid,
+       177.12 um
    * - band height
-     - die area / 172.8 less the two partition rows and the margins, at least
-       one SRAM height with its halos, rounded up to two rows
+     - the top's cells and SRAMs over 0.527, which is 54% scaled by the ratio
+       1.025 of routed cells, taps and SRAMs (9,524 um2) to synthesized cells
+       and SRAMs (9,290 um2) at commit 525486d, plus the partition footprints,
+       over the core width, less the two partition rows, rounded up to two
+       rows. That gives 97.74 um and a die of 177.12 x 184.14 um.
    * - SRAM pairs
      - 2 x 8.36 + 11.5 = 28.22 um wide and 33.6 um high, centred in the band
        under the quarter points of the partitions above
 
-Utilization counts the cells, taps and macros of a level over its core less
-the partition footprints. The last measured figures are these.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Level
-     - Die
-     - Placed utilization
-   * - ``link_port``
-     - 86.40 x 43.20 um
-     - 56.8% routed (run partition-route)
-   * - ``link_bridge`` at 11 domains
-     - 181.44 x 186.30 um, band 97.74 um
-     - 51.1% placed
-
 Each domain adds top cells, so the band and the die height grow with
-``NUM_DOMAINS``.
+``NUM_DOMAINS``. The measured utilization of each routed level is given in the
+README with the run that measured it.
 
 Timing budgets
 --------------
@@ -1040,17 +1034,22 @@ of a synchronizer follows its first stage, so no chain ends on a first stage.
      - 0 to 3
      - 636 to 638 flops each, ``scan_in[k]`` to ``scan_out[k]``
    * - ``link_bridge``
-     - 0 to 3
-     - chain ``k`` of ``u_port0``, ``u_port1``, ``u_port2`` and ``u_port3`` in
-       series, with a ``DLLx1`` lockup latch on the top's ``core_clk`` root
-       (after ``u_core_clk_mux``) between consecutive partitions, placed next
-       to the scan input that it drives
-   * - ``link_bridge``
-     - 4 to 7
-     - the top's own flops, balanced to within 2 flops
+     - 0 to 7
+     - from ``scan_in[k]`` through one chain of an east partition and the
+       same chain of the west partition beside it, then through an eighth of
+       the top's own flops to ``scan_out[k]``. Chains 0 to 3 take chain ``k``
+       of ``u_port3`` and ``u_port2``, chains 4 to 7 chain ``k - 4`` of
+       ``u_port1`` and ``u_port0``. A ``DLLx1`` lockup latch on the top's
+       ``core_clk`` root (after ``u_core_clk_mux``) follows each partition,
+       placed next to the scan input that it drives.
 
-The RTL carries chains 0 to 3 of the top through the partitions' scan ports
-and leaves the other scan outputs at 0, and the flow stitches the rest.
+The longest chain sets the shift time, so every chain of the top holds about
+2 x 637 + 816 = 2,090 flops, within 10% of the mean. The RTL chains the
+partitions' scan ports in series and leaves the top's other scan outputs at 0.
+The flow disconnects those nets and stitches the chains above.
+``make check-scan-plan`` (in CI) holds the plan to the 10% bound from the top's
+synthesized netlist and the partition's chains, and the scan shift simulation
+holds it on the routed netlists.
 
 ``scan_en`` reaches the top's 6,500 scan flops through a buffer tree that the
 placement stage builds by location (``scan_enable_tree`` in

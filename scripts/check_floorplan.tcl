@@ -302,12 +302,31 @@ proc scan_next {net} {
   return $found
 }
 
+# flops of a partition's chain, from the partition's own chain report
+proc partition_chain_length {chain} {
+  set report $::partition_dir/reports/scan_chains.rpt
+  if {![file readable $report]} {
+    fail "missing $report"
+    return 0
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line "^chain $chain length (\\d+)\$" $text -> length]} {
+    fail "$report has no chain $chain"
+    return 0
+  }
+  return $length
+}
+
 set chained {}
 set chain_lengths {}
+set chain_totals {}
 set chain_total [expr {$scan_first_chain + $scan_chain_count}]
 for {set chain 0} {$chain < $chain_total} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set inner 0
   set last ""
   set ended 0
   set previous_root ""
@@ -327,7 +346,10 @@ for {set chain 0} {$chain < $chain_total} {incr chain} {
     }
     set inst [$element getInst]
     if {[[$inst getMaster] getName] eq "link_port"} {
-      set out_pin [string map {scan_in scan_out} [[$element getMTerm] getName]]
+      set in_pin [[$element getMTerm] getName]
+      regexp {\[(\d+)\]} $in_pin -> partition_chain
+      incr inner [partition_chain_length $partition_chain]
+      set out_pin [string map {scan_in scan_out} $in_pin]
       set net [[$inst findITerm $out_pin] getNet]
       set last [$inst getName]
       set previous_root ""
@@ -353,7 +375,8 @@ for {set chain 0} {$chain < $chain_total} {incr chain} {
     fail "chain $chain ends on the synchronizer stage $last"
   }
   lappend chain_lengths $length
-  puts "chain $chain: $length flops of this level"
+  lappend chain_totals [expr {$length + $inner}]
+  puts "chain $chain: $length flops of this level, [expr {$length + $inner}] in all"
 }
 set flops 0
 foreach inst [$block getInsts] {
@@ -365,8 +388,12 @@ foreach inst [$block getInsts] {
   }
 }
 set own [lrange $chain_lengths $scan_first_chain end]
-if {[llength $own] > 0 && [tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own] > 2} {
-  fail "chains of this level are unbalanced: $own"
+
+# the longest chain sets the shift time: within 10% of the mean, partition flops included
+set mean [expr {double([tcl::mathop::+ {*}$chain_totals]) / [llength $chain_totals]}]
+if {[tcl::mathfunc::max {*}$chain_totals] > 1.1 * $mean} {
+  fail [format "the longest chain, %d flops, is more than 10%% over the mean of %.1f: %s" \
+    [tcl::mathfunc::max {*}$chain_totals] $mean $chain_totals]
 }
 
 if {[llength $failures] > 0} {

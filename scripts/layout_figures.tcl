@@ -1,6 +1,8 @@
-# specification targets: utilization and SLVT share in percent, channels in um, the highest routing layer
-set partition_utilization_limit 60.0
-set top_utilization_limit 54.0
+# specification targets: utilization and SLVT share in percent, channels in um, the highest routing layer. The
+# utilization is the density that each outline is sized for, not a ceiling: a figure passes only when it lies
+# within what one step of the outline's grid moves it
+set partition_utilization_target 60.0
+set top_utilization_target 54.0
 set channel_limit 12.0
 set slvt_limit 35.0
 set partition_layer_limit M5
@@ -51,6 +53,18 @@ proc microns {block value} {
 
 proc box_area {block box} {
   return [expr {[microns $block [$box dx]] * [microns $block [$box dy]]}]
+}
+
+proc row_height {block} {
+  return [microns $block [[[lindex [$block getRows] 0] getSite] getHeight]]
+}
+
+# utilization of a used area over a free area, and how far one outline step, a free area smaller by step, moves it
+proc utilization_row {scope figure used free step target} {
+  set utilization [expr {100.0 * $used / $free}]
+  set tolerance [expr {100.0 * $used / ($free - $step) - $utilization}]
+  row $scope $figure [format %.2f%% $utilization] [format "%.1f+-%.2f" $target $tolerance] \
+    [expr {abs($utilization - $target) <= $tolerance}]
 }
 
 # placed area by kind and standard cells by threshold voltage; fillers and decaps hold no logic and are left out
@@ -154,9 +168,12 @@ set port_db $::env(PORT_DB)
 set port_block [read_block $port_db]
 set port [census $port_block]
 set port_core [box_area $port_block [$port_block getCoreArea]]
-set utilization [expr {100.0 * ([dict get $port area] + [dict get $port taps] + [dict get $port macros]) / $port_core}]
-row $partition_master "utilization, cells and taps over the core" [format %.2f%% $utilization] \
-  [format %.1f%% $partition_utilization_limit] [expr {$utilization <= $partition_utilization_limit}]
+# one step of the 2:1 die: two rows in height, twice that in width
+set step_height [expr {2 * [row_height $port_block]}]
+set step [expr {$port_core - ([microns $port_block [[$port_block getCoreArea] dx]] - 2.0 * $step_height) * \
+  ([microns $port_block [[$port_block getCoreArea] dy]] - $step_height)}]
+utilization_row $partition_master "utilization, cells and taps over the core" \
+  [expr {[dict get $port area] + [dict get $port taps] + [dict get $port macros]}] $port_core $step $partition_utilization_target
 check_layers $port_block $partition_master $partition_layer_limit
 set inputs [list $port_db]
 
@@ -173,9 +190,10 @@ if {$level eq "link_bridge"} {
     fail "$top_db holds no $partition_master"
   }
   set free [expr {[box_area $top_block [$top_block getCoreArea]] - [dict get $top partitions]}]
-  set utilization [expr {100.0 * ([dict get $top area] + [dict get $top taps] + [dict get $top macros]) / $free}]
-  row link_bridge "utilization, cells, taps, SRAMs over core less partitions" [format %.2f%% $utilization] \
-    [format %.1f%% $top_utilization_limit] [expr {$utilization <= $top_utilization_limit}]
+  # one step of the top's outline: two rows of the centre band across the core
+  set step [expr {2 * [row_height $top_block] * [microns $top_block [[$top_block getCoreArea] dx]]}]
+  utilization_row link_bridge "utilization, cells, taps, SRAMs over core less partitions" \
+    [expr {[dict get $top area] + [dict get $top taps] + [dict get $top macros]}] $free $step $top_utilization_target
   check_layers $top_block link_bridge $top_layer_limit
   foreach vt {L R SL} {
     dict set total $vt [dict get $top $vt]

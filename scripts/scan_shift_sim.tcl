@@ -210,27 +210,27 @@ if {$level eq "link_bridge"} {
   lappend netlists $port_dir/link_port.v
   set port_chains [read_elements $port_dir/link_port.chains]
 
+  # each chain: its partition chains with a lockup latch behind each, then the level's own flops
   set chains {}
-  set junctions {}
   foreach line [split [read_text $report_dir/scan_partition_chains.rpt] "\n"] {
-    if {[regexp {^chain (\d+): (\S+) -> (\S+) \((\S+)\) -> (\S+)$} $line -> chain from latch master to]} {
-      dict lappend junctions $chain [latch_phase [find_inst $latch]]
+    if {[regexp {^chain (\d+) partition (\S+) (\d+)$} $line -> chain partition partition_chain]} {
+      if {![dict exists $port_chains $partition_chain]} {
+        fail "chain $chain enters $partition at its chain $partition_chain, which the partition does not have"
+        continue
+      }
+      dict lappend chains $chain {*}[dict get $port_chains $partition_chain]
+    } elseif {[regexp {^chain (\d+) lockup (\S+) (\S+)$} $line -> chain latch master]} {
+      dict lappend chains $chain [latch_phase [find_inst $latch]]
     } elseif {[string trim $line] ne ""} {
       fail "unparsed line in scan_partition_chains.rpt: $line"
     }
   }
-  dict for {chain phases} $junctions {
-    if {[llength $phases] != 3} {
-      fail "chain $chain crosses [llength $phases] partition junctions, not 3"
-    }
-    set elements [dict get $port_chains $chain]
-    foreach phase $phases {
-      lappend elements $phase {*}[dict get $port_chains $chain]
-    }
-    dict set chains $chain $elements
-  }
   dict for {chain elements} $own_chains {
-    dict set chains $chain $elements
+    if {![dict exists $chains $chain]} {
+      fail "chain $chain of $level runs through no partition"
+      continue
+    }
+    dict set chains $chain [concat [dict get $chains $chain] $elements]
   }
   lappend netlists $root/rtl/model/fakeregfile_128x64.sv
   set defines -DLEVEL_LINK_BRIDGE
@@ -259,6 +259,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   dict set table $chain [list $flops $latches $clocks $invert]
 }
 close $plan
+
+# the longest chain sets the shift time: within 10% of the mean
+set lengths [lmap chain [lsort -integer [dict keys $table]] {lindex [dict get $table $chain] 0}]
+set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+set longest [tcl::mathfunc::max {*}$lengths]
+say [format "scan shift: longest chain %d flops, mean %.1f, %.1f%% over" $longest $mean [expr {100.0 * ($longest / $mean - 1.0)}]]
+if {$longest > 1.1 * $mean} {
+  fail [format "the longest chain, %d flops, is more than 10%% over the mean of %.1f" $longest $mean]
+}
 
 # simulation
 set models [cell_models $sim_dir/cells]
@@ -300,6 +309,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $flops $latches $clocks $invert [string trim "$result, $note" ", "]]
 }
 say "scan shift: $level, [file tail $db_file], $chain_count chains, simulated in $seconds s"
+
 if {$failed > 0 || $verdict ne "PASS"} {
   fail "$failed of $chain_count chains"
 }

@@ -22,7 +22,7 @@ sdc = ["constraints/link_bridge.shift.sdc"]
 hold = { scan_en = 0, test_mode = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps flops for scan flops and stitches the chains after synthesis, through the partitions' scan_in and scan_out pins; the RTL ties the top's own scan_out low and leaves its scan_in unread, and it chains the partitions' scan pins straight from one to the next, where the flow puts lockup latches between them; a partition reads scan_in only with scan_en high"
+reason = "the flow swaps flops for scan flops and stitches the chains after synthesis, through the partitions' scan_in and scan_out pins; the RTL ties the top's scan_out[7:4] low, leaves its scan_in[7:4] unread and chains the partitions' scan pins straight from one to the next, and the flow joins them anew, each top chain through one chain of two partitions and a lockup latch behind each, then through the top's own flops; a partition reads scan_in only with scan_en high"
 
 [[crossing]]
 scheme = "other"

@@ -289,9 +289,9 @@ proc scan_drop_tie {net} {
 }
 
 # stitch one chain from its scan-in port through the flops to its scan-out port
-proc scan_stitch_chain {index elements in_port out_port report} {
+proc scan_stitch_chain {index elements start_net out_port report} {
   set block [ord::get_db_block]
-  set previous_net [scan_port_net $block $in_port]
+  set previous_net $start_net
   set previous_inst NULL
   set previous_root ""
   set lockups 0
@@ -315,29 +315,48 @@ proc scan_stitch_chain {index elements in_port out_port report} {
   return $lockups
 }
 
-proc scan_stitch {chain_count anchor_root in_bus out_bus first_chain report_file} {
+proc scan_stitch {chain_count anchor_root in_bus out_bus first_chain report_file {starts {}}} {
   set block [ord::get_db_block]
   set report [open $report_file w]
   set chains [scan_plan $chain_count $anchor_root]
   set index $first_chain
   foreach elements $chains {
     puts $report "chain $index length [llength $elements]"
-    set lockups [scan_stitch_chain $index $elements "$in_bus\[$index\]" "$out_bus\[$index\]" $report]
+    if {[dict exists $starts $index]} {
+      set start_net [dict get $starts $index]
+    } else {
+      set start_net [scan_port_net $block "$in_bus\[$index\]"]
+    }
+    set lockups [scan_stitch_chain $index $elements $start_net "$out_bus\[$index\]" $report]
     puts "scan: chain $index of [llength $elements] flops, $lockups lockup latches"
     incr index
   }
   close $report
 }
 
-# a lockup latch on the top's clock root between consecutive partitions of each chain that runs through them
-proc scan_stitch_partitions {chains report_file} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  # the clock root's output is the net of its cells that reaches the most pins
+# The RTL chains the partitions' scan pins straight from one to the next. The flow joins them anew, so those nets go.
+proc scan_free_partition_pins {block} {
+  foreach name $::scan_partitions {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || !([string match scan_in* $pin] || [string match scan_out* $pin])} {
+        continue
+      }
+      $iterm disconnect
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+# the clock root's output: the net of its cells that reaches the most pins
+proc scan_root_net {block root} {
   set clock_net NULL
   set fanout 0
   foreach inst [$block getInsts] {
-    if {![string match "$::scan_anchor_root/*" [string map {\\ {}} [$inst getName]]]} {
+    if {![string match "$root/*" [string map {\\ {}} [$inst getName]]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -349,38 +368,49 @@ proc scan_stitch_partitions {chains report_file} {
     }
   }
   if {$clock_net eq "NULL"} {
-    error "scan: no clock root $::scan_anchor_root"
+    error "scan: no clock root $root"
   }
-  set report [open $report_file w]
-  foreach {chain edge} $chains {
-    set previous [$block findInst [lindex $::scan_partitions 0]]
-    foreach name [lrange $::scan_partitions 1 end] {
-      set partition [$block findInst $name]
-      set scan_in [$partition findITerm "scan_in\[$chain\]"]
-      set net [[$previous findITerm "scan_out\[$chain\]"] getNet]
-      set master [expr {$edge eq "rise" ? $::kit_lockup_low : $::kit_lockup_high}]
-      set latch [odb::dbInst_create $block [$db findMaster $master] "scan_lockup_${chain}_$name"]
-      [$latch findITerm CLK] connect $clock_net
-      [$latch findITerm D] connect $net
-      set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${name}_q"]
-      [$latch findITerm Q] connect $latch_net
-      $scan_in disconnect
-      $scan_in connect $latch_net
-      set from [$previous findITerm "scan_out\[$chain\]"]
-      lassign [$from getAvgXY] - x0 y0
-      lassign [$scan_in getAvgXY] - x1 y1
-      $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-      $latch setPlacementStatus PLACED
-      puts $report "chain $chain: [$previous getName] -> [$latch getName] ($master) -> $name"
-      set previous $partition
-    }
-  }
-  close $report
+  return $clock_net
 }
 
-# The placer puts each lockup midway between the partitions that it joins, so that the latch, which opens on the
-# falling edge, drove some 100 um of wire into the next partition's scan input within half a period. It goes next
-# to that input instead, and the long wire is on the latch's input, which has the whole low phase.
+# Each chain runs from its scan_in port through the partition chains that the plan gives it, each followed by a
+# lockup latch on the top's clock root, and returns the net that the chain's own flops continue from. Every
+# partition chain starts and ends on core_clk rising-edge flops, so the latches are transparent low.
+proc scan_stitch_partitions {plan report_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set clock_net [scan_root_net $block $::scan_anchor_root]
+  scan_free_partition_pins $block
+  set report [open $report_file w]
+  set starts {}
+  dict for {chain segments} $plan {
+    set net [scan_port_net $block "scan_in\[$chain\]"]
+    foreach {name partition_chain} $segments {
+      set partition [$block findInst $name]
+      [$partition findITerm "scan_in\[$partition_chain\]"] connect $net
+      set out_net [odb::dbNet_create $block "scan_${chain}_${name}_out"]
+      [$partition findITerm "scan_out\[$partition_chain\]"] connect $out_net
+      set latch [odb::dbInst_create $block [$db findMaster $::kit_lockup_low] "scan_lockup_${chain}_$name"]
+      [$latch findITerm CLK] connect $clock_net
+      [$latch findITerm D] connect $out_net
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_${name}_q"]
+      [$latch findITerm Q] connect $net
+      lassign [[$partition findITerm "scan_out\[$partition_chain\]"] getAvgXY] - x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      puts $report "chain $chain partition $name $partition_chain"
+      puts $report "chain $chain lockup [$latch getName] $::kit_lockup_low"
+    }
+    dict set starts $chain $net
+  }
+  close $report
+  return $starts
+}
+
+# The placer puts each lockup midway between the partition that it follows and its load, so that the latch, which
+# opens on the falling edge, drove some 100 um of wire into the next partition's scan input within half a period.
+# It goes next to its load instead, just inside the band from a partition's pin, and the long wire is on the
+# latch's input, which has the whole low phase.
 proc scan_place_partition_lockups {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -390,12 +420,14 @@ proc scan_place_partition_lockups {} {
       continue
     }
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
+      if {[$iterm getInst] eq $inst} {
         continue
       }
       lassign [$iterm getAvgXY] - x y
-      set offset [expr {$y > $middle ? -2000 : 2000}]
-      $inst setLocation $x [expr {$y + $offset}]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set y [expr {$y > $middle ? $y - 2000 : $y + 2000}]
+      }
+      $inst setLocation $x $y
     }
   }
 }

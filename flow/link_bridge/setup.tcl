@@ -41,12 +41,23 @@ set design_clock_layers M4-M7
 # a quarter of each routing layer held back for the detailed router
 set route_layer_adjustment 0.25
 
-# scan: chains 0 to 3 run through the partitions, each starting and ending on core_clk rising-edge flops
+# scan: each chain runs from its port through one chain of an east and one of a west partition, then through an
+# eighth of the top's own flops, about 2 x 637 + 816 flops a chain. Chains 0 to 3 take the south partitions and
+# start in the south of the band, where the location order of the top's flops begins.
 set scan_enable scan_en
-set scan_chain_count 4
-set scan_first_chain 4
+set scan_chain_count 8
+set scan_first_chain 0
 set scan_partitions {u_port0 u_port1 u_port2 u_port3}
-set scan_partition_chains {0 rise 1 rise 2 rise 3 rise}
+set scan_partition_chains {
+  0 {u_port3 0 u_port2 0}
+  1 {u_port3 1 u_port2 1}
+  2 {u_port3 2 u_port2 2}
+  3 {u_port3 3 u_port2 3}
+  4 {u_port1 0 u_port0 0}
+  5 {u_port1 1 u_port0 1}
+  6 {u_port1 2 u_port0 2}
+  7 {u_port1 3 u_port0 3}
+}
 set scan_anchor_root u_core_clk_mux
 # scan_en tree: leaf and upper buffer cells and their fanouts
 set scan_enable_tree {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 16 8}

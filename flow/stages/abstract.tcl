@@ -4,10 +4,11 @@ set corner $::env(CORNER)
 read_views $corner
 read_db $out_dir/final.odb
 
-# the model's arcs start at the clock pins: the top adds its own driver, so the clock ports take none here
+# the model's arcs start at the clock pins: the top adds its own driver, so the clock ports take none here, and
+# neither does scan_clk, which is made a clock only below
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
-  set clock_ports {}
+  set clock_ports {scan_clk}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend clock_ports [get_full_name $source]

@@ -6,10 +6,11 @@ load_stage $out_dir/4_pdn.odb
 global_placement -timing_driven -density $place_density
 
 # chains stitched by location, then the placer takes in the new nets
-scan_stitch $scan_chain_count $scan_anchor_root scan_in scan_out $scan_first_chain $report_dir/scan_chains.rpt
+set chain_starts {}
 if {[info exists scan_partition_chains]} {
-  scan_stitch_partitions $scan_partition_chains $report_dir/scan_partition_chains.rpt
+  set chain_starts [scan_stitch_partitions $scan_partition_chains $report_dir/scan_partition_chains.rpt]
 }
+scan_stitch $scan_chain_count $scan_anchor_root scan_in scan_out $scan_first_chain $report_dir/scan_chains.rpt $chain_starts
 global_placement -timing_driven -density $place_density -incremental
 if {[info exists scan_partition_chains]} {
   scan_place_partition_lockups

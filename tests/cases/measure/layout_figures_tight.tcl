@@ -1,3 +1,3 @@
-# partition utilization at most 50% and no SLVT cell, tighter than the placed design
-set partition_utilization_limit 50.0
+# partition sized for 50% utilization and no SLVT cell allowed, neither of which the routed design meets
+set partition_utilization_target 50.0
 set slvt_limit 0.0
