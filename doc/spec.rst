@@ -834,16 +834,16 @@ delays and the hold buffers are added after the floorplan.
      - Rule
    * - partition die
      - 2:1, grown in steps of two rows until the core (die less a 1.08 um
-       margin) holds the synthesized cells at 57.5%, which is 60% scaled by
-       the ratio 1.044 of routed cells and taps (1,963 um2) to synthesized
-       cells (1,880 um2) at commit 525486d. That gives 84.24 x 42.12 um.
+       margin) holds the synthesized cells at 57%, which is 60% scaled by
+       the ratio 1.053 of routed cells and taps (1,963 um2) to synthesized
+       cells (1,864 um2) at commit 525486d. That gives 84.24 x 42.12 um.
    * - top die width
      - two partitions and a 6 um gap, with margins, on the 0.432 um grid,
        177.12 um
    * - band height
-     - the top's cells and SRAMs over 0.527, which is 54% scaled by the ratio
-       1.025 of routed cells, taps and SRAMs (9,524 um2) to synthesized cells
-       and SRAMs (9,290 um2) at commit 525486d, plus the partition footprints,
+     - the top's cells and SRAMs over 0.52, which is 54% scaled by the ratio
+       1.039 of routed cells, taps and SRAMs (9,524 um2) to synthesized cells
+       and SRAMs (9,166 um2) at commit 525486d, plus the partition footprints,
        over the core width, less the two partition rows, rounded up to two
        rows. That gives 97.74 um and a die of 177.12 x 184.14 um.
    * - SRAM pairs

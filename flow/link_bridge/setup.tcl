@@ -18,10 +18,10 @@ set synth_macro_libs [list $kit_dir/lib/NLDM/fakeregfile_128x64.lib]
 set synth_stubs [list $partition_dir/link_port_ports.v]
 
 # floorplan
-# the core outside the partitions is sized for 54% of the routed cells, taps and SRAMs: placement buffering, the
-# clock tree and the SRAM hold buffers made them 1.025 times the synthesized cells and SRAMs in the build at commit
-# 525486d (9,524 against 9,290 um2)
-set floorplan_utilization 0.527
+# the core outside the partitions is sized for 54% of the routed cells, taps and SRAMs: taps, placement buffering,
+# the clock tree and the SRAM hold buffers made them 1.039 times the synthesized cells and SRAMs in the build at
+# commit 525486d (9,524 against 9,166 um2)
+set floorplan_utilization 0.520
 set floorplan_margin 1.08
 set partition_master link_port
 set partition_gap 6.0

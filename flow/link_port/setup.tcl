@@ -14,8 +14,8 @@ set synth_stubs {}
 
 # floorplan
 # the core is sized for 60% of the routed cells and taps: taps, the clock tree, the RX lane delays and hold buffers
-# made them 1.044 times the synthesized area in the build at commit 525486d (1,963 against 1,880 um2)
-set floorplan_utilization 0.575
+# made them 1.053 times the synthesized cells in the build at commit 525486d (1,963 against 1,864 um2)
+set floorplan_utilization 0.570
 set floorplan_aspect 0.5
 set floorplan_margin 1.08
 set pin_vertical_layer M5

@@ -30,6 +30,9 @@ set register_slack_file $out_dir/eco_register_slack.txt
 set faster {_R _L _L _SL}
 set slower {_SL _L _L _R}
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
+# Flat timing across the hierarchy read the top's worst hold 1.3 ps lower than sign-off through the partitions'
+# views (commit 525486d, FF), so hold is mended to a margin, not to zero.
+set hold_margin 2.0
 set cell_pins {}
 
 proc flavour_step {master steps} {
@@ -253,7 +256,8 @@ if {$corner eq "SS"} {
     set name [$inst getName]
     return [expr {[dict exists $::original $name] && [[$inst getMaster] getName] ne [dict get $::original $name]}]
   }
-  set changes [swap_rounds [list -path_delay min -slack_max 0] $slower made_faster "missing hold"]
+  set changes [swap_rounds [list -path_delay min -slack_max $hold_margin] $slower made_faster \
+    [format "within %.1f ps of hold" $hold_margin]]
 
   # Hold misses that remain go to cells on short paths, the launching register included (a scan path is often that
   # register and a wire). A gate whose every path has 600 ps of setup slack at FF has at most some 400 ps of delay
@@ -299,8 +303,8 @@ if {$corner eq "SS"} {
     }
     return 1
   }
-  set changes [concat $changes [swap_rounds [list -path_delay min -slack_max 0] $slower short_path_cell \
-    "missing hold"]]
+  set changes [concat $changes [swap_rounds [list -path_delay min -slack_max $hold_margin] $slower short_path_cell \
+    [format "within %.1f ps of hold" $hold_margin]]]
 }
 
 report_stage $::env(OUT_STAGE)
