@@ -8,27 +8,169 @@ and registers are specified in the interface specification
 (``doc/interface.rst``) and its structure in the design specification
 (``doc/spec.rst``).
 
+The outline of this release is 177.12 x 184.14 um for ``link_bridge`` and
+84.24 x 42.12 um for each ``link_port``. Measured figures below come from run
+make-signoff, the ``make -k signoff`` build at commit 525486d
+(``runs/make-signoff.rst``, ``runs/signoff.csv``), unless another run is named.
+That build was laid out at the previous outline of 181.44 x 185.76 um and
+86.40 x 43.20 um. Figures that rest on the SRAM's typical-only model are
+marked as estimates.
+
+Outline and placement
+---------------------
+
+The scripts size both dies from the synthesized cell area
+(``flow/link_port/floorplan.tcl``, ``flow/link_bridge/floorplan.tcl`` and the
+settings in ``flow/<level>/setup.tcl``). W and H below are the partition's
+width and height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Item
+     - Rule in the scripts
+     - This release
+   * - partition die
+     - 2:1, grown from 2 x 1.08 + 0.54 um in steps of 0.54 um (two rows)
+       until the core, the die less 1.08 um on each side, holds the
+       synthesized cells at 57%
+     - 84.24 x 42.12 um
+   * - top die width
+     - 1.08 um margin rounded up to the 0.432 um grid (1.296 um) on each
+       side, two partitions, and a gap of at least 6 um on that grid
+       (6.048 um)
+     - 177.12 um
+   * - centre band
+     - the synthesized top cells and SRAMs over 0.52, plus the four
+       partition footprints, over the core width, less 2 H, and at least one
+       SRAM height with its halos, rounded up to 0.54 um
+     - 97.74 um
+   * - top die height
+     - 2 x 1.08 + 2 H + band
+     - 184.14 um
+   * - partitions
+     - ``u_port0`` R0 at (1.296, 140.94), ``u_port1`` R0 at (91.584, 140.94),
+       ``u_port2`` MX at (1.296, 1.08), ``u_port3`` MX at (91.584, 1.08), so
+       every link edge faces the die edge 1.08 um away
+     -
+   * - SRAM pairs
+     - two 8.36 x 33.6 um macros per destination, ``u_ram0`` MY and
+       ``u_ram1`` R0 with their pin edges facing an 11.5 um channel, centred
+       in the band at the quarter points of the partitions: x = 22.356
+       (destination 0), 64.476 (2), 112.644 (1) and 154.764 um (3)
+     -
+
+Pin placement
+-------------
+
+Every pin sits on the die edge. Link and partition pins are on M5, 0.024 um
+wide and 0.240 um deep. The top's west and east pins are on M4, 0.240 um deep
+and 0.024 um wide. Pin centres lie on a 0.048 um grid offset by 0.012 um.
+
+In its own frame ``link_port`` has its link pins on the north edge and its
+core-side pins on the south edge. Positions below are for the 84.24 um die.
+The link rows are centred on W/4 and 3W/4 with a pitch of (W/2 - 2 um) / 35,
+and the south rows keep their 0.288 um pitch around W/2, so the positions
+move with the die width as the script computes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 52 14 24
+
+   * - Edge
+     - Pins, west to east
+     - Pitch
+     - Centres (x, um)
+   * - north
+     - ``rx_rst_n``, ``rx_data[0]`` to ``rx_data[15]``, ``rx_frame``,
+       ``rx_clk``, ``rx_data[16]`` to ``rx_data[31]``
+     - 1.146 um
+     - 1.596 to 40.524 (``rx_clk`` 22.188)
+   * - north
+     - ``tx_data[0]`` to ``tx_data[15]``, ``tx_clk``, ``tx_frame``,
+       ``tx_data[16]`` to ``tx_data[31]``
+     - 1.146 um
+     - 44.268 to 82.092 (``tx_clk`` 62.604)
+   * - south
+     - ``st_lane_offset[0]`` to ``st_lane_offset[65]``, ``st_rx_error[0]`` to
+       ``st_rx_error[3]``, ``st_rx_locked``, ``cfg_tx_train``,
+       ``cfg_rx_train``, ``core_run``, ``core_rst_n``
+     - 0.288 um
+     - 0.492 to 21.804
+   * - south
+     - ``up_valid``, ``up_flit[0]`` to ``up_flit[63]``, ``up_ready``,
+       ``core_clk``, ``dn_valid``, ``dn_flit[0]`` to ``dn_flit[63]``,
+       ``dn_credit``
+     - 0.288 um
+     - 23.100 to 61.116 (``core_clk`` 42.108)
+   * - south
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
+     - 0.288 um
+     - 62.412 to 65.292
+
+At the top, each link pin lies on the die edge straight over the partition pin
+that it drives or reads, on its own net, and the west and east columns are
+centred on the band (y = 92.07 um at this outline). Mirroring keeps the
+west-to-east order of the south partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 36
+
+   * - Edge
+     - Pins
+     - Position (um)
+   * - north
+     - link 0 (``rx_rst_n0``, ``rx_data0``, ``rx_frame0``, ``rx_clk0``,
+       ``tx_data0``, ``tx_clk0``, ``tx_frame0``) over ``u_port0`` and link 1
+       over ``u_port1``, in the partition's order
+     - x = 1.296 or 91.584 plus the partition pin's x: link 0 from 2.892 to
+       83.388, link 1 from 93.180 to 173.676
+   * - south
+     - link 2 under ``u_port2`` and link 3 under ``u_port3``
+     - the x of links 0 and 1
+   * - west
+     - north to south: ``hclk``, ``hresetn``, ``hsel``, ``haddr[0]`` to
+       ``haddr[11]``, ``htrans[0]``, ``htrans[1]``, ``hwrite``, ``hsize[0]``
+       to ``hsize[2]``, ``hwdata[0]`` to ``hwdata[31]``, ``hready``,
+       ``hrdata[0]`` to ``hrdata[31]``, ``hreadyout``, ``hresp``,
+       ``core_clk``, ``core_rst_n``, ``run_tick``, ``run_halt``
+     - 92 pins at 0.288 um, y = 105.180 (``hclk``) to 78.972 (``run_halt``),
+       ``core_clk`` at 79.836
+   * - east
+     - north to south: ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - 19 pins at 0.288 um, y = 94.668 to 89.484
+
+Each FPGA link's IO cells should be placed in the same order directly outside
+its pins. The exact positions are in the block's LEF.
+
 Clock connection
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 48
+   :widths: 14 26 60
 
    * - Pin
      - Connect to
      - Conditions
    * - ``core_clk``
      - chip PLL output, 1.0 GHz
-     - West edge. The block's tree from this pin to its registers is at most
-       600 ps, to be added to the chip's source latency.
+     - West edge. The constraints allow 30 ps of setup and 8 ps of hold
+       uncertainty for its jitter. The falling edge clocks
+       ``tx_clk<p>``, so a duty-cycle error at the pin moves every TX lane by
+       the same amount against the ``tx_clk`` midpoint.
    * - ``hclk``
      - AHB fabric clock, 250 MHz
-     - Asynchronous to ``core_clk``.
+     - Asynchronous to ``core_clk``, 100 ps setup uncertainty.
    * - ``rx_clk<p>``
      - IO cell of FPGA ``p``'s forwarded clock
-     - Straight from the IO cell, with no chip buffering, so the lane matching
-       holds at the pins.
+     - Straight from the IO cell, with no chip buffering, and matched outside
+       the block to its 33 lanes, so the window of 350 ps on either side of
+       each edge holds at the pins.
    * - ``tx_clk<p>``
      - IO cell of the forwarded clock to FPGA ``p``
      - Generated inside the block from ``core_clk``. The IO cells of
@@ -36,77 +178,332 @@ Clock connection
        window at the block's pins holds at the balls.
    * - ``scan_clk``
      - scan controller, 100 MHz
-     - Used only with ``test_mode`` at 1.
+     - East edge. Used only with ``test_mode`` at 1.
 
 ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional operation.
 
-Reset connection
-----------------
+Each functional clock enters through a root multiplexer beside its pin, which selects
+``scan_clk`` under ``test_mode``, and the top drives each partition's
+``core_clk`` pin from a branch of its own. The top delays each branch so that
+the partition's registers, which lie at the partition's own mean latency behind
+its pin, land with the top's registers. The clock stage reads that latency from
+the routed partition (``build/link_port/clock_latency.txt``, 252.1 ps at SS in
+run make-signoff), so a rebuilt partition needs a rebuilt top. An AND gate
+with its other inputs tied high ahead of each branch buffer trims the falling
+edge against the rising edge at the partition pin, and the ECO stage chooses
+its flavour on the routed layout. The ``hclk`` tree is delayed to the mean of
+the ``core_clk`` registers, and each partition's ``scan_clk`` pin to the top's
+registers, since both carry ``scan_clk`` in the shift mode.
+
+Apart from the RX and TX lanes, the port budgets of both levels count from the
+mean clock arrival at the level's registers, not from the pin. A chip register that launches or captures
+an AHB or run-control signal must therefore be clocked in step with the
+block's registers. In the sign-off of run make-signoff that mean lay 497.1 ps
+(SS), 367.4 ps (TT) and 295.3 ps (FF) behind the ``core_clk`` pin and 491.7 ps,
+357.6 ps and 279.5 ps behind the ``hclk`` pin.
+
+.. list-table:: Clock trees, run make-signoff (commit 525486d), SS with FF where given
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Figure
+     - Measured
+     - Limit
+   * - ``core_clk`` insertion, top pin to the latest register
+     - 559.6 ps, FF 348.9 ps
+     - 600 ps
+   * - ``core_clk`` skew across the hierarchy
+     - 60.9 ps, FF 76.4 ps
+     - 100 ps
+   * - ``core_clk`` insertion inside each partition, from its pin
+     - 298.2 to 299.1 ps
+     - 350 ps
+   * - ``core_clk`` skew inside each partition
+     - 56.7 to 57.3 ps
+     - 80 ps
+   * - ``rx_clk`` insertion to the capture registers
+     - 308.5 to 310.0 ps
+     - 350 ps
+   * - RX clock and data paths to each lane's capture registers
+     - within 39.5 ps, FF 18.5 ps
+     - 60 ps
+   * - RX capture-clock spread across a port's lanes
+     - 45.2 ps, FF 23.1 ps
+     - 80 ps
+   * - ``tx_clk`` insertion, partition ``core_clk`` pin to its ``tx_clk``
+       pin
+     - 375.0 to 375.7 ps
+     - 420 ps
+   * - TX transitions from the midpoint between ``tx_clk`` edges
+     - within 14.5 ps, FF 10.2 ps
+     - 70 ps
+
+Port timing budgets
+-------------------
+
+The budgets are in ``constraints/<level>.func.sdc`` and
+``constraints/<level>.shift.sdc`` and are held by the ``[[timing.port]]``
+tables of ``signoff/link_port.toml``, ``signoff/link_port.limits.toml`` and
+``signoff/link_bridge.limits.toml``. RX and TX lanes are timed at the pins
+against their forwarded clock on both edges. All other budgets count from the
+mean clock arrival at the level's registers. Delays are outside the block.
+
+.. list-table:: link_bridge
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Ports
+     - Clock
+     - Min and max (ps)
+     - Derivation
+   * - ``rx_data<p>``, ``rx_frame<p>``, input
+     - ``rx_clk<p>``, both edges, at the pin
+     - 350, 650
+     - data valid from 350 ps before to 350 ps after each edge, so up to
+       1,000 - 350 after the edge before it
+   * - ``tx_data<p>``, ``tx_frame<p>``, output
+     - ``tx_clk<p>``, both edges, at the pin
+     - -430, 430
+     - each transition within 70 ps of the midpoint, so 500 - 70 either
+       side of each edge
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, input
+     - ``hclk``
+     - 0, 1,800
+     - requirement, leaving 2.2 ns of the 4 ns cycle inside
+   * - ``hrdata``, ``hreadyout``, ``hresp``, output
+     - ``hclk``
+     - 0, 1,600
+     - requirement, leaving 2.4 ns inside
+   * - ``run_tick``, ``run_halt``, input
+     - ``core_clk``
+     - 0, 450
+     - requirement
+   * - ``scan_in``, input, and ``scan_out``, output, functional mode
+     - ``core_clk``
+     - 25, 300 and 0, 200
+     - the partition's core-side budgets
+   * - every port, shift mode
+     - ``scan_clk``
+     - 0, 3,000
+     - 3 ns of the 10 ns period outside
+   * - ``core_rst_n``, ``hresetn``, ``rx_rst_n<p>``
+     -
+     - maximum delay 1,000 (shift 10,000), no hold
+     - asynchronous assertion reaches every synchronizer within one core
+       cycle
+
+.. list-table:: link_port, core side
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Ports
+     - Clock
+     - Min and max (ps)
+     - Derivation
+   * - ``up_ready``, ``dn_valid``, ``dn_flit``, ``core_run``,
+       ``cfg_rx_train``, ``cfg_tx_train``, ``scan_in``, input
+     - ``core_clk``
+     - 25, 300
+     - from the top's output registers in the band: clock-to-output 65 +
+       wire and two buffers 100 + skew 100 = 265, taken as 300. The minimum
+       is the clock-to-output at FF, 29, taken as 25
+   * - ``up_valid``, ``up_flit``, ``dn_credit``, ``st_rx_locked``,
+       ``st_rx_error``, ``st_lane_offset``, ``scan_out``, output
+     - ``core_clk``
+     - 0, 200
+     - into the top's input registers under the pins: buffer 46 + wire 10 +
+       setup 28 + skew 100 = 184, taken as 200. Minimum 0, because the top
+       repairs hold on its side of every boundary net
+   * - RX and TX lanes, shift mode and resets
+     -
+     -
+     - as at the top
+
+The register figures are SS values of the kit (clock-to-output 65 ps, setup
+28 ps, ``BUFx4`` 46 ps). The 100 ps is the ``core_clk`` skew limit across the
+hierarchy, counted on setup only. A core-side output thus has 1,000 - 200 - 30 =
+770 ps inside the partition and an input 700 - 30 = 670 ps, where 30 ps is the
+setup uncertainty. The design specification (Timing budgets) derives the DDR
+capture and TX launch windows. The loads are 4 fF on the TX lanes and
+``tx_clk`` and 2 fF on every other output. Clocks and RX lanes are driven by a
+``BUFx4``, and every other input by a ``BUFx2``.
+
+In run make-signoff every budget is met in both modes at SS, TT and FF. The
+partition reads setup 0.0 ps (latch borrowing) and hold +0.29 ps. The top,
+timed through the partitions' views, reads setup +3.0 ps and hold +1.4 ps
+(``runs/signoff.csv``). Flat timing across both levels reads setup +5.6 ps
+and hold +0.1 ps, and +14.2 ps of setup and +27.3 ps of hold on the TX lanes
+at SS. Through the partitions' Liberty views, whose arcs from ``core_clk`` to
+``tx_data`` and to ``tx_clk`` take the derate with no credit for the clock
+spine that they share, the TX lanes keep only 1.4 to 2.6 ps (ECO stage of the
+same run), so chip-level timing through the views shows the TX window about
+5 ps wide at SS.
+
+Reset connection and order
+--------------------------
 
 ``core_rst_n``, ``hresetn`` and each ``rx_rst_n<p>`` are asynchronous active-low
 inputs with their own synchronizers inside. Each must stay low for at least 8
-cycles of its clock, with the clock running. At power-up all of them are asserted
-together. No release order is required. ``rx_rst_n<p>`` belongs to link ``p`` and
-is normally driven from the FPGA's side of the link, so that the FPGA can restart
-its receive path without a chip reset. After an RX reset software must train the
-link again.
+cycles of its clock, with the clock running. ``rx_rst_n<p>`` belongs to link
+``p`` and is normally driven from the FPGA's side of the link, so that the FPGA
+can restart its receive path without a chip reset. At power-up the block is
+started in this order.
+
+#. All resets are asserted together while ``core_clk`` and ``hclk`` run and
+   each FPGA runs its ``rx_clk<p>``.
+#. The resets are released in any order. An AHB transfer gets an ERROR
+   response until two ``hclk`` edges after both ``hresetn`` and
+   ``core_rst_n`` have risen.
+#. Each partition holds its RX FIFO write side for 128 core cycles after
+   ``core_rst_n`` has been released in the core domain and restarts
+   ``tx_clk<p>`` 16 core cycles later. Each FPGA holds 16 credits from the
+   first ``tx_clk<p>`` edge.
+#. With ``run_halt`` at 1, software writes ``RATIO<x>`` of every domain in
+   use.
+#. Software sets ``cfg_tx_train`` in ``LINK_CTRL`` while the FPGA's receive
+   side trains, and ``cfg_rx_train`` while the FPGA sends the training
+   pattern. Once ``LINK_STATUS`` shows ``st_rx_locked`` the FPGA stops the
+   pattern, and software clears ``cfg_rx_train`` at least 8 link cycles
+   later, and ``cfg_tx_train`` once the FPGA's receive side has trained. The
+   port then takes flits.
+#. The FPGAs start sending, and the run controller lowers ``run_halt`` and
+   ticks.
+
+In operation each reset may also be asserted alone, with the effect that the
+interface specification (Resets) gives. A core reset is a link reset of every
+port with the same 128 + 16 cycle restart and keeps the training results, so
+the links run again without training unless RX training was in progress. An
+RX reset needs the port to be trained again. ``hresetn`` resets only the AHB
+side.
 
 Run control
 -----------
 
 ``run_tick`` and ``run_halt`` come from the run controller on ``core_clk`` and
-arrive at most 450 ps after its edge at the pins. ``run_tick`` is a pulse of one
-core cycle and ``run_halt`` a level. The run controller must meet the tick spacing
-rule of the interface specification.
+arrive at most 450 ps after the mean ``core_clk`` edge at the block's
+registers. ``run_tick`` is a pulse of one core cycle and ``run_halt`` a level.
+The run controller must meet the tick spacing rule of the interface
+specification.
 
-Pin placement
--------------
+Power
+-----
+
+The block is fed at its M7 straps for VDD and VSS. The chip grid connects to
+every M7 strap of the block. The straps run north to south over the whole
+core in VDD and VSS pairs, 0.544 um wide and 0.256 um apart, every 10.8 um.
+Inside, M6 straps (0.288 um, every 4.32 um) join the M5 straps of the top and
+the M5 supply pins of the partitions, and M1 and M2 rails feed the cells. The
+SRAMs are joined from M5 onto their M4 pins.
+
+The IR-drop limit of 3% per rail is shared between the levels, because their
+drops add. The drop of the chip grid up to the M7 straps comes on top of it.
+The top's analysis counts each partition at its own 5.41 mW and each SRAM
+at 2.5 mW above its typical-only model, so its figure is an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 12 44 28
 
-   * - Die edge
-     - Pins
-   * - west
-     - ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``, the AHB-Lite signals,
-       ``run_tick``, ``run_halt``, all within the height of the centre band
-   * - north
-     - link 0 over ``u_port0`` (west half of the die) and link 1 over
-       ``u_port1`` (east half)
-   * - south
-     - link 2 under ``u_port2`` and link 3 under ``u_port3``
-   * - east
-     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
+   * - Level
+     - Share
+     - Drop counted
+     - Measured (static, VDD)
+   * - ``link_port``
+     - 1.0%
+     - its own grid, from its M5 supply pins to its cells
+     - 0.20% (run partition-route, commit 5cfd320)
+   * - ``link_bridge``
+     - 2.0%
+     - from the M7 straps through M6 to the partitions' M5 pins, the top's
+       cells and the SRAMs
+     - 0.96%, estimate (sign-off of run make-signoff)
 
-Within each link, the RX lanes lie in the west half of the partition's width
-with ``rx_clk<p>`` and ``rx_frame<p>`` at their centre, and the TX lanes in the east
-half with ``tx_clk<p>`` and ``tx_frame<p>`` at their centre. The partitions on the
-south edge are mirrored about the horizontal axis, so this order holds on both
-edges. Each FPGA link's IO cells should be placed in the same order directly
-outside its pins. The pin layers and exact positions are in the block's LEF.
+Power was measured at TT with the routed netlists and extracted parasitics.
+Full load is the bench's workload window (1,725.5 to 6,325.5 ns), in which
+every port takes and sends one flit every two core cycles. Idle is its halted
+window (6,858.5 to 8,858.5 ns) with 66 flits pending and the forwarded clocks
+running. All figures are estimates, because the SRAMs' power and the
+activity around them rest on the SRAM's typical-only model.
 
-Power connection
-----------------
+.. list-table:: Power, run make-signoff (commit 525486d), estimates
+   :header-rows: 1
+   :widths: 50 18 18 14
 
-The block is fed at its M7 straps for VDD and VSS. The chip grid connects to
-every M7 strap of the block. The block's own IR drop stays within 3% per rail,
-shared between the partitions and the top as the design specification gives,
-and the drop of the chip grid up to the M7 straps comes on top of this. The block uses
-M1 to M7, and the chip may route only above M7 over it.
+   * - Part
+     - Full load
+     - Idle
+     - Source
+   * - standard cells of both levels (``make idle-power``)
+     - 42.58 mW
+     - 2.46 mW (5.78%)
+     - ``runs/make-signoff.rst``
+   * - whole block, SRAMs and partitions included (sign-off power check)
+     - 106.7 mW
+     - not measured
+     - ``runs/signoff.csv``
+   * - each partition
+     - 5.41 mW
+     - not measured
+     - ``runs/signoff.csv``
+   * - the top's own cells and SRAMs
+     - 85.0 mW
+     - not measured
+     - ``runs/make-signoff.rst``
+
+Sign-off counts each SRAM at 2.5 mW above its typical-only model in the
+second and fourth rows. The SRAM clocks are gated in the idle state, and the
+SRAMs' idle draw was not measured.
+
+Routing layers and blockages
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - ``link_port``
+     - ``link_bridge``
+   * - signal routing
+     - M2 to M5
+     - M2 to M7, with only M6 and M7 over the partitions
+   * - clock routing
+     - M4 and M5
+     - M4 to M7
+   * - clock trunks
+     - roots, gated roots and ``tx_spine`` at double spacing
+     - roots, gated root, ``hclk`` root, and the trunk and branches to the
+       partitions at double spacing
+   * - supply
+     - M1 and M2 rails, M5 straps (0.12 um, every 4.32 um), which are the
+       supply pins
+     - M1 and M2 rails, M5, M6 and M7 straps, the M7 straps being the supply
+       pins
+   * - blockages
+     - none inside. Its abstract blocks M1 to M5 over the die except a
+       1.08 um strip at the west and east ends
+     - the partition footprints on M1 to M5, a 1.08 um halo around each SRAM,
+       and a 1.08 um placement blockage along each SRAM's pin edge
+   * - channels (run make-signoff)
+     -
+     - 6.05 um between the west and east partitions, 11.46 um inside each
+       SRAM pair
+
+Both levels hold back a quarter of each routing layer for the detailed router.
+The block uses M1 to M7, and the chip may route only above M7 over it.
 
 Scan
 ----
 
-The block has 8 scan chains. Chains 0 to 3 pass through the four partitions in
-series, and chains 4 to 7 hold the top's own registers. In shift mode
-(``test_mode`` and ``scan_en`` at 1) every register is clocked by ``scan_clk``
-through the clock muxes at the roots. Every chain begins and ends on a
-rising-edge register, and a lockup latch joins consecutive partitions in chains
-0 to 3, so the scan ports are timed on the rising edge of ``scan_clk`` only. The
-chain lengths are in the flow's scan report. The reset synchronizers are not in
-the chains.
+The block has 8 scan chains, chain ``k`` from ``scan_in[k]`` to
+``scan_out[k]``. In shift mode (``test_mode`` and ``scan_en`` at 1) every
+register is clocked by ``scan_clk`` through the clock muxes at the roots.
+Every chain begins and ends on a rising-edge register, and lockup latches join
+segments of different clock roots, so the scan ports are timed on the rising
+edge of ``scan_clk`` only. Which partition chains and top registers each chain
+holds is given in the design specification (Scan), and the chain lengths are in
+the flow's scan report. The reset synchronizers are not in the chains.
 
 Constraints
 -----------
@@ -138,36 +535,148 @@ use the same clock names.
 Hand-off views
 --------------
 
+``make handoff`` gathers the views of both levels into ``build/handoff/``, with
+one folder for ``link_port`` and one for ``link_bridge``, and lists them in
+``build/handoff/manifest.txt``. Its prerequisites are the routed views, so make
+first builds any that are missing or out of date. Nothing under ``build/`` is
+committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 30 58
 
    * - View
-     - Content
+     - File in ``build/handoff/<level>/``
+     - Built by
    * - GDS
-     - routed layout of the top with the partitions
+     - ``<level>.gds``
+     - KLayout, from the routed DEF and the kit's cell GDS
+       (``build/<level>/final.gds``). The top's GDS contains the partition's.
    * - LEF
-     - abstract with pins, blockages on M1 to M7 and the M7 supply straps
+     - ``<level>.lef``
+     - ``flow/stages/abstract.tcl``, from the routed database
+       (``build/<level>/<level>.lef``)
    * - Liberty
-     - timing model of the block at the slow and fast corners, with the
-       generated ``tx_clk<p>`` outputs
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - ``flow/stages/abstract.tcl``, from the routed database and its SPEF, in
+       one session per corner (``build/<level>/<level>_<corner>.lib``)
    * - netlist
-     - Verilog netlist of the top and the partitions
+     - ``<level>.v``
+     - ``flow/stages/final.tcl``, without fill and tap cells
+       (``build/<level>/final.v``). The top's netlist instantiates
+       ``link_port`` and ``fakeregfile_128x64`` as cells.
    * - SPEF
-     - parasitics of the top and the partitions
+     - ``<level>.spef``
+     - OpenRCX in ``flow/stages/final.tcl`` (``build/<level>/final.spef``)
    * - SDC
-     - the functional and shift constraints above
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - copied from ``constraints/``
 
-The views are built by ``make`` under ``build/``, never committed. The per-lane
-skew table of the four ports (RX and TX at both corners) and the measured idle
-power ratio come with them.
+The Liberty corners are used as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Corner
+     - Conditions
+     - Checks
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold, both modes
+   * - FF
+     - 0.77 V, 0 C
+     - hold, both modes
+   * - TT
+     - 0.70 V, 25 C
+     - typical timing. Sign-off times it as well, but the specification sets
+       no target at TT.
+
+Each Liberty view is written from the functional SDC with ``test_mode``,
+``scan_en`` and ``scan_clk`` left free and ``scan_clk`` declared as a 10 ns
+clock, so it holds the arcs of both modes. The chip's constraints select the
+mode by case analysis on ``test_mode`` and ``scan_en``, as the SDC files do. The
+forwarded clocks are outputs timed from the falling edge of ``core_clk`` (and
+of ``scan_clk``), not generated clocks, so the chip must declare ``tx_clk<p>`` at
+its pin as ``constraints/link_bridge.func.sdc`` does. The models carry no on-chip
+variation derate, and the chip applies its own. The clock ports take no driving
+cell in the models, because the level above drives them with its own tree.
+``scan_clk`` is an exception in the present views. It becomes a clock only
+after the SDC is read, so it keeps the SDC's ``BUFx4`` driver, and its
+clock-tree arcs include that driver's delay.
+
+The kit's extraction rules (``rcx_patterns.rules``) hold one RC model, so each
+level has one SPEF, and it serves SS, TT and FF alike. The corners differ only
+in the cells' Liberty. The top's SPEF covers its own nets up to the partition
+pins. For flat timing, the partition's SPEF is read once for each instance
+(``read_spef -path u_port<p>``), as ``make flat-timing`` does. ``make handoff``
+fails if the rules ever hold more than one model.
+
+``fakeregfile_128x64`` has a typical Liberty model only, which every corner
+reads, so timing through the SRAMs is an estimate at every corner. This
+applies to the top's Liberty views and to any timing of the top with its SPEF,
+and the manifest marks these files ``estimate``. The partition's views contain
+no SRAM.
+
+The SDC files source ``/opt/signoff/sdc.tcl``, which places the port budgets at
+the mean clock arrival of the level's registers, so the tool that reads them
+needs that file.
+
+The manifest lists every file with its level, kind, corner or mode, size and
+MD5 sum, together with the commit of the checkout (``git rev-parse HEAD``) and
+its uncommitted changes. ``make handoff`` fails on a missing or empty view and
+then leaves no manifest. ``HANDOFF_DIR`` sets the output folder.
+``HANDOFF_BUILD_DIR`` takes the views from another build folder as they are,
+without prerequisites, so that make rebuilds nothing. The manifest then states
+that the commit is the checkout's and that the build may come from another.
+
+The per-lane skew table of the four ports (RX and TX at both corners) and the
+measured idle power ratio come from ``make lane-skew`` and ``make idle-power``.
+``make handoff`` does not gather them.
 
 Obligations of the FPGA designs
 -------------------------------
 
-The FPGA designs on the four links must follow the obligations in the interface
-specification. In short, each FPGA sends only with credits and restores its
-full credits after a link reset, raises link active ahead of its first flit,
-takes a flit in every link cycle, stops and flushes when ``tx_clk<p>`` stops after
-a core reset, trains again after an RX reset, and keeps its own copy of every
-domain's virtual time by the same ratio rule.
+The FPGA designs on the four links must follow the obligations that the
+interface specification gives, which are binding. In summary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Subject
+     - Obligation
+   * - credits
+     - The FPGA has at most 16 flits in its port's RX FIFO and capture
+       pipeline. It holds 16 credits when a link reset ends (the first
+       ``tx_clk<p>`` edge after a core reset, or the release of
+       ``rx_rst_n<p>``), spends one per flit and gets one back with each
+       credit bit in the falling-edge UI of the TX frame lane.
+   * - link active
+     - The FPGA raises link active at least 4 link cycles before the first
+       flit after an idle period and keeps it high until its last flit.
+   * - receive
+     - The FPGA takes one flit in every link cycle. The bridge has no flow
+       control towards it.
+   * - link restart
+     - After a core reset the FPGA detects the stopped ``tx_clk<p>`` within 8
+       link cycles (16 ns), stops sending and flushes its output pipeline
+       within 32 link cycles (64 ns) of the last ``tx_clk<p>`` edge, and
+       resumes with full credits when ``tx_clk<p>`` restarts. The link cycle
+       at the last edge may be cut, as the interface specification gives
+       under requests that meet, so the FPGA discards the flit of that link
+       cycle.
+   * - training
+     - After an RX reset the FPGA sends the training pattern until software
+       has seen ``st_rx_locked``, then idle lanes, and sends flits only after
+       software has cleared ``cfg_rx_train``. Its receive side trains on the
+       bridge's TX pattern while ``cfg_tx_train`` is 1.
+   * - ``rx_clk<p>``
+     - runs whenever ``rx_rst_n<p>`` is released, and for at least 8 of its
+       cycles while ``rx_rst_n<p>`` is asserted.
+   * - virtual time
+     - Each FPGA keeps its own copy of every destination domain's virtual
+       time by the same tick, halt and ratio rule, stamps each flit with it,
+       and changes ratios only while halted. For one destination and domain,
+       every flit stamped ``s`` reaches the bridge before any flit stamped
+       ``s + 2``.

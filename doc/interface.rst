@@ -180,12 +180,12 @@ Link ``p`` (0 to 3) has its own set of link pins, named with the suffix ``p``.
      - scan_clk
      - Scan chain outputs.
 
-Chains 0 to 3 run through the four partitions in series, with chain ``k`` passing
-through chain ``k`` of ``u_port0`` to ``u_port3`` in that order. Chains 4 to 7
-hold the top's own registers. Every chain of both levels begins and ends on a
-rising-edge register, so ``scan_in`` is sampled and ``scan_out`` changes at the
-rising edge of ``scan_clk``, and the lockup latches inside a chain add no
-shift cycle.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Which partition chains
+and which of the top's own registers it passes through is set by the flow and
+given in the design specification (Scan). Every chain of both levels begins and
+ends on a rising-edge register, so ``scan_in`` is sampled and ``scan_out``
+changes at the rising edge of ``scan_clk``, and the lockup latches inside a
+chain add no shift cycle.
 
 Ports of link_port
 ------------------
@@ -342,8 +342,12 @@ flit moved from the TX queue into the gearbox. The top raises ``core_run`` at le
 2 cycles before it drives ``dn_valid`` to that partition. ``core_run`` is high
 while ``run_halt`` is 0, while a flit for that partition is eligible, and while
 any TX queue credit of that partition is spent, which covers every flit picked
-for it and not yet moved into its gearbox. A ``dn_valid`` that finds the TX
-queue full is dropped. The top never sends one.
+for it and not yet moved into its gearbox. A ``dn_credit`` that reaches the
+top's credit count in the cycle of a pick for that partition leaves the count
+unchanged. A flit that enters the TX queue in the cycle in which the gearbox
+takes the head is queued behind the remaining entries. A ``dn_valid`` that finds
+the TX queue holding 8 flits is dropped, even in a cycle in which the gearbox
+takes one. The top never sends one.
 
 Flit format
 -----------
@@ -416,6 +420,10 @@ Pin timing
      - Output delay 1.6 ns to ``hclk``.
    * - ``run_tick``, ``run_halt``
      - Input delay 450 ps from ``core_clk``.
+
+The RX and TX figures hold at the pins, against the forwarded clock. The AHB
+and run-control delays count from the mean arrival of ``hclk`` or ``core_clk``
+at the block's registers, as the integration notes describe.
 
 Link protocol
 -------------
@@ -634,9 +642,14 @@ four-phase request and acknowledge handshake and holds ``hreadyout`` at 0 until 
 handshake returns. Every accepted transfer has between 5 and 8 wait states,
 depending on the phase between the clocks, on whether the top's clock gate is
 shut and on whether the handshake of the previous transfer has returned to
-zero. A read returns the register
-value at the core clock edge at which the register block performs it. A write
-takes effect at one core clock edge.
+zero. A read returns the value that the register held before the core clock
+edge at which the register block performs it, so an update by the hardware at
+that same edge is seen by the next read. A write takes effect at one core clock
+edge. Transfers are performed one at a time in the order in which they are
+accepted. The slave takes no transfer while ``hreadyout`` is 0 and raises the
+request of a transfer only after the handshake of the one before has returned
+to zero, so a read that follows a write to the same register returns the
+written value.
 
 A transfer gets the two-cycle ERROR response (``hresp`` 1 with ``hreadyout`` 0,
 then ``hresp`` 1 with ``hreadyout`` 1) and has no effect in the cases below. A
@@ -718,11 +731,16 @@ Requests that meet
    * - Flits of different sources with equal stamps, one destination and
        domain
      - Both are released. The order is free.
-   * - Four sources sending to one destination
-     - The top serves the sources in turn and appends at most one flit per cycle
-       per destination. Flits of one source keep their order. A source that must
-       wait sees ``up_ready`` low, its RX FIFO fills and its FPGA runs out of
-       credits. No flit is lost.
+   * - Flits of several sources for one destination in one cycle
+     - The top appends at most one flit per cycle per destination and serves
+       the waiting sources in turn, so a source waits for at most three flits
+       of others. Which source goes first is free. Flits of one source keep
+       their order. A source that must wait sees ``up_ready`` low, its RX FIFO
+       fills and its FPGA runs out of credits. No flit is lost.
+   * - A source's flit waits for its destination while the source's next
+       flit is for another destination
+     - The next flit waits behind it, because the top takes each source's
+       flits in their order of arrival. Other sources are not held.
    * - Release buffer of a destination full
      - Appends to that destination wait until an entry is freed. The sources
        wait as above.
@@ -737,8 +755,20 @@ Requests that meet
      - The write takes effect between two ticks. Because it crosses from
        ``hclk``, which tick it follows is free. A repeatable run writes ``RATIO``
        only while ``run_halt`` is 1.
-   * - Register read and an applied tick in one core cycle
-     - The read returns the values from before the tick.
+   * - Register read and an update of that register by the hardware at one
+       core edge (an applied tick on ``VTIME``, an append or release on
+       ``BUFFER_USED``, a dropped flit on ``FLIT_ERROR``, a status change)
+     - The read returns the value from before the update.
+   * - Two AHB transfers to one register, back to back
+     - They are performed in the order in which they were accepted, the second
+       only after the first's handshake has returned to zero. A read that
+       follows a write returns the written value.
+   * - Virtual edge of domain ``x`` and a pick of a flit of ``x`` in one core
+       cycle
+     - The pick follows the eligibility from before the edge. A flit that the
+       edge makes eligible can be picked from the cycle after the next edge. A
+       flit picked in that cycle is released even if the edge takes it out of
+       the window.
    * - Tick in the first cycle with ``run_halt`` at 0
      - Applied like any other tick. A tick in the last cycle with ``run_halt`` at
        1 is ignored.
@@ -770,7 +800,23 @@ Requests that meet
        ``cfg_tx_train`` falls.
    * - RX reset while flits arrive
      - Flits in the capture logic and the RX FIFO are discarded. Flits already
-       passed to the top are delivered.
+       passed to the top are delivered. A flit read out of the RX FIFO at the
+       core edge at which the reset's copy in the core domain resets the read
+       side is delivered, and no credit is sent for it.
+   * - RX reset and core reset overlapping
+     - Each has its own effect. ``tx_clk<p>`` restarts at the end of the link
+       restart hold whether or not ``rx_rst_n<p>`` is still asserted, and the
+       port takes no flit until it has been trained again.
+   * - Core reset while a link cycle is on the TX lanes
+     - The reset stops ``tx_clk`` at the first falling edge of ``core_clk``
+       after it is asserted and sets the lanes to 0 at the first rising edge.
+       Asserted before the ``tx_clk`` rising edge of a link cycle, it
+       suppresses that edge, and the FPGA sees no part of the link cycle.
+       Asserted within the half core cycle after that rising edge, it cuts the
+       link cycle. The last ``tx_clk`` edge, a falling one, then
+       samples 0 on every lane, so the FPGA receives the valid bit and upper
+       half of a flit with a lower half and credit bit of 0. Asserted later,
+       it lets the link cycle complete.
    * - Flit with a domain not below ``NUM_DOMAINS``
      - Dropped at the top's input. The source port's ``FLIT_ERROR`` bit is set and
        the credit is returned.
