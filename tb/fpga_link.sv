@@ -217,6 +217,7 @@ module fpga_link #(
         end
         last_marker = tx_cycle;
         tx_marker_count[PORT]++;
+        tx_marker_phase[PORT] = tx_cycle % 4;
       end else if (valid || credit || high != '0 || low != '0) begin
         fail($sformatf("TX training port %0d: link cycle %08h_%08h valid %0d credit %0d is not the pattern",
                        PORT, high, low, valid, credit));

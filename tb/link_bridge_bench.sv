@@ -1655,6 +1655,118 @@ package link_bridge_bench;
       append_pop_windows();
     endtask
 
+    // idle clock gates, seen at the pins
+
+    // TX training on every port for 20 link cycles; returns the start of the write and each port's marker phase
+    task automatic pattern_phases(output real start, output int phase [PORTS]);
+      reg_write(ADDR_LINK_CTRL, link_ctrl | 32'h0F00);
+      start = ahb_start;
+      cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        tx_marker_count[p] = 0;
+        tx_marker_phase[p] = -1;
+        tx_pattern_expected[p] = 1'b1;
+      end
+      cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        tx_pattern_expected[p] = 1'b0;
+        phase[p] = tx_marker_phase[p];
+        if (tx_marker_count[p] < 4) begin
+          fail($sformatf("TX training port %0d: %0d markers in 20 link cycles", p, tx_marker_count[p]));
+        end
+      end
+      reg_write(ADDR_LINK_CTRL, link_ctrl & ~32'h0F00);
+    endtask
+
+    // The TX pattern's marker follows the gearbox's link-cycle counter, which advances only at edges of the
+    // partition's gated core clock. Each link cycle in which that gate is shut therefore moves the pattern's phase
+    // at the pins by one. Of three pattern runs, the second gap is 150 link cycles longer than the first, and the
+    // difference of the two phase moves gives how many of those 150 link cycles had a gated edge, modulo 4. The
+    // gate must pass none of them while halted and idle, and all of them while running.
+    task automatic core_gate_edges(bit halted);
+      real start [3];
+      int phase [3][PORTS];
+      real extra;
+      int extra_cycles;
+      string state;
+      state = halted ? "halted and idle" : "running";
+      for (int p = 0; p < PORTS; p++) begin
+        tx_pattern_allowed[p] = 1'b1;
+      end
+      repeat (40) @(posedge vif.hclk);
+      pattern_phases(start[0], phase[0]);
+      repeat (40) @(posedge vif.hclk);
+      pattern_phases(start[1], phase[1]);
+      repeat (115) @(posedge vif.hclk);
+      pattern_phases(start[2], phase[2]);
+      cycles(60);
+      for (int p = 0; p < PORTS; p++) begin
+        tx_pattern_allowed[p] = 1'b0;
+      end
+
+      // gaps measured from the writes, whose wait states vary
+      extra = ((start[2] - start[1]) - (start[1] - start[0])) / (2.0 * core_period);
+      extra_cycles = int'(extra);
+      if (extra < extra_cycles - 0.01 || extra > extra_cycles + 0.01 || extra_cycles % 4 != 2) begin
+        fail($sformatf("core gate check: the idle gaps differ by %0.2f link cycles, not 2 modulo 4", extra));
+        return;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        int moved;
+        int edges;
+        int expected;
+        if (phase[0][p] < 0 || phase[1][p] < 0 || phase[2][p] < 0) begin
+          fail($sformatf("core clock gate of port %0d %s: a pattern run showed no marker", p, state));
+          continue;
+        end
+        moved = ((phase[2][p] - phase[1][p]) - (phase[1][p] - phase[0][p]) + 8) % 4;
+        edges = (extra_cycles - moved + 4) % 4;
+        expected = halted ? 0 : extra_cycles % 4;
+        if (edges != expected) begin
+          fail($sformatf("core clock gate of port %0d %s: %0d (modulo 4) of %0d link cycles had a gated edge, expected %0d",
+                         p, state, edges, extra_cycles, expected));
+        end else begin
+          note($sformatf("core clock gate of port %0d %s: %0d (modulo 4) of %0d link cycles had a gated edge",
+                         p, state, edges, extra_cycles));
+        end
+      end
+    endtask
+
+    // A flit without the link active lead, long after the last frame bit, meets the shut RX gate: it is dropped
+    // without a credit and flags st_rx_error[3]. A flit with the lead opens the gate again and is taken.
+    task automatic rx_gate_idle();
+      int probe [PORTS];
+      int ids [$];
+      for (int p = 0; p < PORTS; p++) begin
+        fpga_force_send[p] = 1'b1;
+        probe[p] = release_model::new_flit(p, (p + 1) % PORTS, p, 1'b0, -2);
+        send_queue[p].push_back(probe[p]);
+        release_model::flits[probe[p]].no_lead = 1'b1;
+        release_model::flits[probe[p]].active_low = 1'b1;
+        release_model::flits[probe[p]].force_drop = 1'b1;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_planned(probe[p], 200.0);
+        fpga_force_send[p] = 1'b0;
+      end
+      cycles(100);
+      for (int p = 0; p < PORTS; p++) begin
+        port_error_expected[p][3] = 1'b1;
+        reg_check(addr_port_status(p), 32'h18, 32'h1F,
+                  $sformatf("PORT_STATUS%0d after a flit without the link active lead into the idle port", p));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        ids.push_back(send(p, (p + 2) % PORTS, p, -2));
+      end
+      wait_ids(ids, 600.0);
+      wait_credits(400.0);
+      for (int p = 0; p < PORTS; p++) begin
+        if (fpga_credits[p] != CREDITS) begin
+          fail($sformatf("port %0d holds %0d credits after the RX gate check", p, fpga_credits[p]));
+        end
+      end
+    endtask
+
     // halts at every cycle offset around flits crossing each boundary, of odd and even length
 
     task automatic run_halt_offsets();
@@ -1700,9 +1812,17 @@ package link_bridge_bench;
       traffic_on = 1'b0;
 
       // the halts must have cost no virtual edge
+      wait_delivered(3000.0);
+      wait_credits(400.0);
       set_halt(1'b1);
       check_vtimes(4, "after the halts");
+
+      // halted and idle, every partition's gates shut; running, the core gates pass every edge
+      cycles(200);
+      core_gate_edges(1'b1);
+      rx_gate_idle();
       set_halt(1'b0);
+      core_gate_edges(1'b0);
     endtask
 
     // single-step against the same run without halts: identical release trace
@@ -2729,6 +2849,7 @@ package link_bridge_bench;
         tx_pattern_allowed[p] = 1'b0;
         tx_pattern_expected[p] = 1'b0;
         tx_marker_count[p] = 0;
+        tx_marker_phase[p] = -1;
         rx_drop_expected[p] = 1'b1;
         lane_stuck[p] = '0;
         pattern_extra[p] = '0;

@@ -92,6 +92,7 @@ package link_bridge_tb_pkg;
   bit tx_pattern_allowed [PORTS];
   bit tx_pattern_expected [PORTS];
   int tx_marker_count [PORTS];
+  int tx_marker_phase [PORTS];
 
   // reset bookkeeping the link models read
   bit core_reset_window [PORTS] = '{1'b1, 1'b1, 1'b1, 1'b1};

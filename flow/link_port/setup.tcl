@@ -39,4 +39,6 @@ set scan_first_chain 0
 set scan_anchor_root u_core_clk_mux
 
 # placement
-set place_density 0.70
+# a little above the placed utilization (53% at global placement), so that the cells spread over the whole core: at
+# 0.70 the placer packed them into the west nine tenths and left a strip under the TX pins empty
+set place_density 0.63
