@@ -4,7 +4,7 @@ Design review
 Each row is a fault of the link bridge design that a concrete case showed before
 the RTL was written, with its severity, its fix and the test or run that covers
 it. Rows R1 to R11 were found in the first design, rows S1 to S6 in the design
-after those fixes. Every fix is part of the interface specification and the
+after those fixes, and rows T1 and T2 in the laid-out design. Every fix is part of the interface specification and the
 design specification.
 
 Bench runs are runs of ``tb/link_bridge_tb.sv`` selected by ``+test=<name>``,
@@ -184,3 +184,27 @@ run by ``make model``.
        and left training. Flits before that are dropped and flagged.
      - bench run ``reset_traffic`` (each RX reset alone, a flit after it
        dropped and flagged), model ``link_protocol.m``
+   * - T1
+     - The top's chains 0 to 3 ran through all four partitions (2,552 flops
+       each) and chains 4 to 7 held the top's flops alone (1,632). The longest
+       chain sets the shift time, 22% over the mean of 2,090.
+     - minor
+     - Each of the eight chains runs through one chain of two partitions and
+       an eighth of the top's flops, about 2,090 flops each.
+     - ``make check-scan-plan`` in CI (bound of 10% over the mean, and the
+       plan of the old chains in ``tests/cases/scan_plan/`` fails it), the scan
+       shift simulation of the routed top
+   * - T2
+     - A core reset asserted within the half core cycle after the ``tx_clk``
+       rising edge of a link cycle that carries a flit stops ``tx_clk`` after
+       its falling edge, which samples 0 on every lane. The FPGA receives the
+       valid bit and upper half of the flit with a lower half and credit bit of
+       0.
+     - minor
+     - None in the RTL, which was frozen when this was found. A core reset
+       discards every flit in flight, and the FPGA must discard the flit of
+       the link cycle at the last ``tx_clk`` edge before the stop (integration
+       notes, obligations of the FPGA designs).
+     - interface specification (requests that meet); an Icarus simulation of
+       ``link_port`` alone showed the cut flit. No bench run covers it, since
+       the bench's link model would report the cut flit as a mismatch.
