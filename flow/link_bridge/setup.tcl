@@ -72,5 +72,19 @@ set repair_hold_margin 10
 # With 10 ps of hold margin the routed top missed hold by up to 7 ps at sign-off on two paths from scan_in ports
 # (shift mode, seventh attempt). 20 ps everywhere cleared them, but the scan chains' own paths, timed in both modes,
 # then took 6,700 hold buffers in place of 2,400 and put the top over its utilization limit. Only these ports' paths
-# get the extra 10 ps, as an earlier minimum input delay in the repair sessions: clock, ports, margin
-set repair_input_hold_margins {scan_clk scan_in* 10}
+# get the extra margin, as an earlier minimum input delay in the repair sessions: clock, ports, margin. With the
+# balanced chains of commit 0a05d5f each scan_in port drives a partition's scan_in pin, whose hold requirement in the
+# partition's view (211 ps at SS) follows the partition's scan_clk pin at the end of its delay chain. Placement
+# parasitics put the SS arrival at the ports' reference register 41 ps later than extraction does and the port's wire
+# 17 ps slower, so the repair read +20 ps on scan_in[5] to u_port1/scan_in[1] where sign-off read -36.8 ps (run
+# make-signoff at commit a013e7b, runs/outline-closure.rst): 10 ps and those 57 ps
+set repair_input_hold_margins {scan_clk scan_in* 70}
+
+# Hold uncertainty, in ps, at the registers of a clock tree below one instance, in the repair sessions only: the tree
+# builder's register branch of core_clk (clkbuf_regs_0_core_clk, behind its delay buffers) clocks run control,
+# the request and reset synchronizers and eight lockup latches, about 60 ps after the gated tree that launches
+# their scan and data inputs. Placement parasitics misjudge the two branches in opposite directions: at FF the
+# routed hold slack into these registers was 10 to 20 ps below the estimate, where elsewhere 99.9% of endpoints
+# lay within 11 ps of it, and u_run_control/halt_q_reg/SI missed by 1.3 ps at sign-off (same run). The SDC's 8 ps
+# and 15 ps more: root instance, uncertainty
+set repair_tree_hold_uncertainty {clkbuf_regs_0_core_clk 23}

@@ -15,6 +15,53 @@ if {[info exists repair_input_hold_margins]} {
   }
 }
 
+# a larger hold uncertainty at the registers of one clock tree, in this session only: the pins' value replaces the
+# clock's at those registers
+proc tree_register_clock_pins {root} {
+  set inst [[ord::get_db_block] findInst $root]
+  if {$inst eq "NULL"} {
+    error "repair: no clock tree root $root"
+  }
+  set pins {}
+  set seen {}
+  set queue [list [$inst getFirstOutput]]
+  while {[llength $queue] > 0} {
+    set net [[lindex $queue 0] getNet]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set master [$load_inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set pin [get_pins -quiet "[$load_inst getName]/[[$load getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+          error "repair: no timing pin for [$load_inst getName]/[[$load getMTerm] getName]"
+        }
+        lappend pins $pin
+      } elseif {![$master isSequential] && ![$master isBlock] && [$load_inst getFirstOutput] ne "NULL"} {
+        lappend queue [$load_inst getFirstOutput]
+      }
+    }
+  }
+  return $pins
+}
+if {[info exists repair_tree_hold_uncertainty]} {
+  foreach {root uncertainty} $repair_tree_hold_uncertainty {
+    set pins [tree_register_clock_pins $root]
+    if {[llength $pins] == 0} {
+      error "repair: no registers below $root"
+    }
+    set_clock_uncertainty -hold $uncertainty $pins
+    puts "repair: hold uncertainty $uncertainty ps at [llength $pins] registers below $root"
+  }
+}
+
 # placement parasitics, also after global routing: the incremental router stopped with GRT-0228 on the top after
 # a few thousand buffers, so the detailed routing stage routes every net globally again
 estimate_parasitics -placement
