@@ -600,10 +600,9 @@ forwarded clocks are outputs timed from the falling edge of ``core_clk`` (and
 of ``scan_clk``), not generated clocks, so the chip must declare ``tx_clk<p>`` at
 its pin as ``constraints/link_bridge.func.sdc`` does. The models carry no on-chip
 variation derate, and the chip applies its own. The clock ports take no driving
-cell in the models, because the level above drives them with its own tree.
-``scan_clk`` is an exception in the present views. It becomes a clock only
-after the SDC is read, so it keeps the SDC's ``BUFx4`` driver, and its
-clock-tree arcs include that driver's delay.
+cell in the models, because the level above drives them with its own tree;
+``scan_clk``, which becomes a clock only after the SDC is read, is listed with
+them in ``flow/stages/abstract.tcl``.
 
 The kit's extraction rules (``rcx_patterns.rules``) hold one RC model, so each
 level has one SPEF, and it serves SS, TT and FF alike. The corners differ only
@@ -632,7 +631,9 @@ that the commit is the checkout's and that the build may come from another.
 
 The per-lane skew table of the four ports (RX and TX at both corners) and the
 measured idle power ratio come from ``make lane-skew`` and ``make idle-power``.
-``make handoff`` does not gather them.
+``make handoff`` does not gather them; ``make release-tables`` copies those of
+a ``make -k signoff`` build into ``runs/lane_skew.txt`` and
+``runs/idle_power.txt``, with the run and commit named.
 
 Obligations of the FPGA designs
 -------------------------------
