@@ -5,10 +5,13 @@ load_stage $out_dir/5_global_place.odb
 estimate_parasitics -placement
 
 # ports wired straight to a hardened partition alone keep its own port buffers, and nothing is inserted at the
-# die edge; a port net with loads of the top's own, such as scan_en, is buffered as usual
+# die edge; a port net with loads of the top's own, such as scan_en, is buffered as usual. So are the scan_in ports,
+# which since the balanced chain plan of commit 0a05d5f meet a partition's scan_in pin: a net left dont_touch takes
+# no hold buffer, and the repair sessions found those paths 21 to 49 ps short at SS and inserted nothing (commit
+# cf7fea5, runs/outline-closure.rst)
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [string match {scan_in*} [$bterm getName]]} {
     continue
   }
   set partition_only 1
