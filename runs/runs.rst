@@ -312,6 +312,19 @@ Area is standard-cell area.
      - 0 (router); sign-off DRC and LVS pass
      - 55,202
      - 7,152
+   * - make -k signoff at the new outlines, clean checkout
+       (``outline-closure.rst``)
+     - a013e7b
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of each, every own script
+     - +2.1 (sign-off)
+     - 0.0
+     - -36.8 ps shift SS, scan_in to a partition pin; -1.3 ps FF
+       (sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - 55,369
+     - 7,166
 
 Records:
 
@@ -326,6 +339,11 @@ Records:
 * ``make-signoff.rst``: ``make -k signoff`` in one piece from a clean checkout
   at commits e60a2b5, fa6bc61 and 525486d, and a second build at 525486d that
   repeated the first byte for byte.
+* ``outline-closure.rst``: the outlines sized for the specified utilization,
+  the partition's placement density, and the run at a013e7b whose hold misses
+  decided the top's repair margins.
+* ``release-1.0.rst``: run release-1.0, ``make -k signoff`` at the release
+  commit, and ``signoff run --release`` at both levels.
 * ``partition-route.rst``: the partition's clock tree, routing and sign-off,
   the failures on the way and their fixes.
 * ``top-clock-tree.rst``: the top's first clock tree and the changes that took

@@ -30,16 +30,16 @@ link_port,bench_load_end_ns,6325.5
 link_port,bench_load_start_ns,1725.5
 link_port,bench_rx_to_buffer_cycles,13
 link_port,bench_stream_interval_cycles,2
-link_port,cell_area_um2,1947.36
-link_port,core_area_um2,3457.21
-link_port,die_area_um2,3732.48
+link_port,cell_area_um2,1947.8
+link_port,core_area_um2,3279.92
+link_port,die_area_um2,3548.19
 link_port,excepted_endpoints,338
 link_port,exceptions,23
-link_port,hold_slack_ns,0.000293
+link_port,hold_slack_ns,0.002968
 link_port,max_delays_ns,11
 link_port,period_ns,1
-link_port,power_mw,5.41184
+link_port,power_mw,5.41943
 link_port,setup_slack_ns,0
 link_port,synth_cells,12512
 link_port,timed_endpoints,13138
-link_port,wire_length_um,55982.7
+link_port,wire_length_um,57111.6
