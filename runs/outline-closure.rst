@@ -214,3 +214,27 @@ that uncertainty the estimate reads +3.8 ps on the failing path, so repair
 adds about 6 ps there. A wider hold margin everywhere was not taken: 2,735
 endpoints at FF lie between 10 and 20 ps of estimated hold slack, and the
 top's utilization has 0.29 points (51 um2) of room.
+
+Rebuild at commit cf7fea5, stopped
+----------------------------------
+
+A ``make -k signoff`` of commit cf7fea5 in a fresh clone rebuilt the
+partition byte for byte (``final.odb``, netlist and Liberty views equal to
+those of a013e7b; the SPEF and GDS differ in their dates) and signed it off
+again. At the top, the session with the 23 ps uncertainty added 23 hold
+buffers at FF (1,571 against 1,548), but the last repair session, hold in the
+shift mode at SS, found the four ``scan_in`` paths into ``u_port1`` short by
+21.1 to 49.3 ps with the 70 ps margin and inserted nothing:
+
+.. code-block:: none
+
+   [INFO RSZ-0046] Found 4 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Each ``scan_in`` port now drives a partition pin and nothing else, and
+placement sets such nets dont_touch, so that the link lanes keep the port
+buffers of the partition alone; a dont_touch net takes no hold buffer. The run
+was stopped in detailed routing. Commit 3796303 leaves the ``scan_in`` ports
+out of that rule (``flow/stages/place.tcl``), so they get a port buffer at
+placement and the repair sessions can delay them.
+
