@@ -10,11 +10,9 @@ and registers are specified in the interface specification
 
 The outline of this release is 177.12 x 184.14 um for ``link_bridge`` and
 84.24 x 42.12 um for each ``link_port``. Measured figures below come from run
-make-signoff, the ``make -k signoff`` build at commit 525486d
-(``runs/make-signoff.rst``, ``runs/signoff.csv``), unless another run is named.
-That build was laid out at the previous outline of 181.44 x 185.76 um and
-86.40 x 43.20 um. Figures that rest on the SRAM's typical-only model are
-marked as estimates.
+release-1.0, the ``make -k signoff`` build at commit 30f94ac
+(``runs/release-1.0.rst``, ``runs/signoff.csv``), unless another run is named.
+Figures that rest on the SRAM's typical-only model are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -187,8 +185,8 @@ Each functional clock enters through a root multiplexer beside its pin, which se
 ``core_clk`` pin from a branch of its own. The top delays each branch so that
 the partition's registers, which lie at the partition's own mean latency behind
 its pin, land with the top's registers. The clock stage reads that latency from
-the routed partition (``build/link_port/clock_latency.txt``, 252.1 ps at SS in
-run make-signoff), so a rebuilt partition needs a rebuilt top. An AND gate
+the routed partition (``build/link_port/clock_latency.txt``, 250.5 ps at SS in
+run release-1.0), so a rebuilt partition needs a rebuilt top. An AND gate
 with its other inputs tied high ahead of each branch buffer trims the falling
 edge against the rising edge at the partition pin, and the ECO stage chooses
 its flavour on the routed layout. The ``hclk`` tree is delayed to the mean of
@@ -198,11 +196,11 @@ registers, since both carry ``scan_clk`` in the shift mode.
 Apart from the RX and TX lanes, the port budgets of both levels count from the
 mean clock arrival at the level's registers, not from the pin. A chip register that launches or captures
 an AHB or run-control signal must therefore be clocked in step with the
-block's registers. In the sign-off of run make-signoff that mean lay 497.1 ps
-(SS), 367.4 ps (TT) and 295.3 ps (FF) behind the ``core_clk`` pin and 491.7 ps,
-357.6 ps and 279.5 ps behind the ``hclk`` pin.
+block's registers. In the sign-off of run release-1.0 that mean lay 496.4 ps
+(SS), 366.8 ps (TT) and 295.1 ps (FF) behind the ``core_clk`` pin and 483.7 ps,
+351.3 ps and 274.5 ps behind the ``hclk`` pin.
 
-.. list-table:: Clock trees, run make-signoff (commit 525486d), SS with FF where given
+.. list-table:: Clock trees, run release-1.0 (commit 30f94ac), SS with FF where given
    :header-rows: 1
    :widths: 46 30 24
 
@@ -210,32 +208,32 @@ block's registers. In the sign-off of run make-signoff that mean lay 497.1 ps
      - Measured
      - Limit
    * - ``core_clk`` insertion, top pin to the latest register
-     - 559.6 ps, FF 348.9 ps
+     - 573.5 ps, FF 346.4 ps
      - 600 ps
    * - ``core_clk`` skew across the hierarchy
-     - 60.9 ps, FF 76.4 ps
+     - 98.0 ps, FF 80.5 ps
      - 100 ps
    * - ``core_clk`` insertion inside each partition, from its pin
-     - 298.2 to 299.1 ps
+     - 300.5 to 301.2 ps
      - 350 ps
    * - ``core_clk`` skew inside each partition
-     - 56.7 to 57.3 ps
+     - 75.8 to 76.3 ps
      - 80 ps
    * - ``rx_clk`` insertion to the capture registers
-     - 308.5 to 310.0 ps
+     - 308.2 to 309.6 ps
      - 350 ps
    * - RX clock and data paths to each lane's capture registers
-     - within 39.5 ps, FF 18.5 ps
+     - within 39.4 ps, FF 21.2 ps
      - 60 ps
    * - RX capture-clock spread across a port's lanes
-     - 45.2 ps, FF 23.1 ps
+     - 39.9 ps, FF 19.5 ps
      - 80 ps
    * - ``tx_clk`` insertion, partition ``core_clk`` pin to its ``tx_clk``
        pin
-     - 375.0 to 375.7 ps
+     - 354.7 to 355.4 ps
      - 420 ps
    * - TX transitions from the midpoint between ``tx_clk`` edges
-     - within 14.5 ps, FF 10.2 ps
+     - within 17.0 ps, FF 12.1 ps
      - 70 ps
 
 Port timing budgets
@@ -329,14 +327,14 @@ capture and TX launch windows. The loads are 4 fF on the TX lanes and
 ``tx_clk`` and 2 fF on every other output. Clocks and RX lanes are driven by a
 ``BUFx4``, and every other input by a ``BUFx2``.
 
-In run make-signoff every budget is met in both modes at SS, TT and FF. The
-partition reads setup 0.0 ps (latch borrowing) and hold +0.29 ps. The top,
-timed through the partitions' views, reads setup +3.0 ps and hold +1.4 ps
+In run release-1.0 every budget is met in both modes at SS, TT and FF. The
+partition reads setup 0.0 ps (latch borrowing) and hold +2.97 ps. The top,
+timed through the partitions' views, reads setup +2.2 ps and hold +1.4 ps
 (``runs/signoff.csv``). Flat timing across both levels reads setup +5.6 ps
-and hold +0.1 ps, and +14.2 ps of setup and +27.3 ps of hold on the TX lanes
+and hold +2.8 ps, and +13.2 ps of setup and +25.5 ps of hold on the TX lanes
 at SS. Through the partitions' Liberty views, whose arcs from ``core_clk`` to
 ``tx_data`` and to ``tx_clk`` take the derate with no credit for the clock
-spine that they share, the TX lanes keep only 1.4 to 2.6 ps (ECO stage of the
+spine that they share, the TX lanes keep only 1.4 to 4.0 ps (ECO stage of the
 same run), so chip-level timing through the views shows the TX window about
 5 ps wide at SS.
 
@@ -398,7 +396,7 @@ SRAMs are joined from M5 onto their M4 pins.
 
 The IR-drop limit of 3% per rail is shared between the levels, because their
 drops add. The drop of the chip grid up to the M7 straps comes on top of it.
-The top's analysis counts each partition at its own 5.41 mW and each SRAM
+The top's analysis counts each partition at its own 5.42 mW and each SRAM
 at 2.5 mW above its typical-only model, so its figure is an estimate.
 
 .. list-table::
@@ -412,12 +410,12 @@ at 2.5 mW above its typical-only model, so its figure is an estimate.
    * - ``link_port``
      - 1.0%
      - its own grid, from its M5 supply pins to its cells
-     - 0.20% (run partition-route, commit 5cfd320)
+     - 0.18% (sign-off of run release-1.0)
    * - ``link_bridge``
      - 2.0%
      - from the M7 straps through M6 to the partitions' M5 pins, the top's
        cells and the SRAMs
-     - 0.96%, estimate (sign-off of run make-signoff)
+     - 1.29%, estimate (sign-off of run release-1.0)
 
 Power was measured at TT with the routed netlists and extracted parasitics.
 Full load is the bench's workload window (1,725.5 to 6,325.5 ns), in which
@@ -426,7 +424,7 @@ window (6,858.5 to 8,858.5 ns) with 66 flits pending and the forwarded clocks
 running. All figures are estimates, because the SRAMs' power and the
 activity around them rest on the SRAM's typical-only model.
 
-.. list-table:: Power, run make-signoff (commit 525486d), estimates
+.. list-table:: Power, run release-1.0 (commit 30f94ac), estimates
    :header-rows: 1
    :widths: 50 18 18 14
 
@@ -435,25 +433,27 @@ activity around them rest on the SRAM's typical-only model.
      - Idle
      - Source
    * - standard cells of both levels (``make idle-power``)
-     - 42.58 mW
-     - 2.46 mW (5.78%)
-     - ``runs/make-signoff.rst``
+     - 42.69 mW
+     - 2.53 mW (5.94%)
+     - ``runs/idle_power.txt``
    * - whole block, SRAMs and partitions included (sign-off power check)
-     - 106.7 mW
+     - 106.8 mW
      - not measured
      - ``runs/signoff.csv``
    * - each partition
-     - 5.41 mW
+     - 5.42 mW
      - not measured
      - ``runs/signoff.csv``
    * - the top's own cells and SRAMs
-     - 85.0 mW
+     - 85.1 mW
      - not measured
-     - ``runs/make-signoff.rst``
+     - ``runs/release-1.0.rst``
 
 Sign-off counts each SRAM at 2.5 mW above its typical-only model in the
-second and fourth rows. The SRAM clocks are gated in the idle state, and the
-SRAMs' idle draw was not measured.
+second and fourth rows. The SRAM clocks are gated in the idle state. The
+SRAMs' own Liberty power, which ``make idle-power`` reports beside the ratio
+and leaves out of it, was 44.16 mW at full load and 1.03 mW idle; their
+draw beyond that model was not measured.
 
 Routing layers and blockages
 ----------------------------
@@ -485,7 +485,7 @@ Routing layers and blockages
        1.08 um strip at the west and east ends
      - the partition footprints on M1 to M5, a 1.08 um halo around each SRAM,
        and a 1.08 um placement blockage along each SRAM's pin edge
-   * - channels (run make-signoff)
+   * - channels (run release-1.0)
      -
      - 6.05 um between the west and east partitions, 11.46 um inside each
        SRAM pair

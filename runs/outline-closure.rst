@@ -238,3 +238,63 @@ was stopped in detailed routing. Commit 3796303 leaves the ``scan_in`` ports
 out of that rule (``flow/stages/place.tcl``), so they get a port buffer at
 placement and the repair sessions can delay them.
 
+
+Run at commit 30f94ac
+---------------------
+
+``make -k signoff`` in a fresh clone of commit 30f94ac (run release-1.0,
+``runs/release-1.0.rst``) built the partition byte for byte again and the top
+with both fixes. Placement now buffers each ``scan_in`` port, so those nets
+are no longer dont_touch and the repair sessions could delay them
+(``scan_in[5]`` now drives the hold buffer ``hold11974``), and the FF
+session with the 23 ps uncertainty inserted 1,571 hold buffers, as in the
+stopped rebuild. After routing, the ECO stage read a worst
+hold of -0.3 ps at FF and mended it with one swap:
+
+.. code-block:: none
+
+   eco: round 1, 1 paths within 2.0 ps of hold, 1 cells swapped, worst setup 2.6 ps, worst hold 6.8 ps
+   eco: round 3, 5 paths within 5.0 ps of setup, 17 cells swapped, worst setup 4.0 ps, worst hold 1.4 ps
+
+Sign-off agreed with it:
+
+.. code-block:: none
+
+   OPEN  electrical   12 of 13 items passed, 136 s
+   PASS  slack        42 of 42 items passed, 138 s
+   SIGNOFF OPEN link_bridge (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a013e7b
+     - 30f94ac
+   * - hold, shift SS
+     - -36.8 ps, ``scan_in[5]`` to ``u_port1/scan_in[1]``
+     - +22.6 ps, ``haddr[3]`` to ``u_ahb/address_q[3]_reg/D``
+   * - hold, FF
+     - -1.3 ps, into ``u_run_control/halt_q_reg/SI``
+     - +6.8 ps, into an SRAM data input (estimate)
+   * - hold, TX outputs, SS
+     - met
+     - +1.4 ps, ``tx_frame3``
+   * - setup, worst
+     - +2.1 ps (TT)
+     - +2.2 ps (TT), TX output
+   * - flat timing, hold
+     - -18.4 ps (shift SS), -1.8 ps (shift FF), -1.3 ps (func FF)
+     - +2.8 ps (FF, both modes)
+   * - core_clk skew across the hierarchy, SS
+     - 96.8 ps
+     - 98.0 ps
+   * - top utilization, cells
+     - 54.05%, 55,369
+     - 54.07%, 55,424
+
+The ``electrical`` item that stays open is the link ports' ``tool:`` row. It
+now lists 272 ports, 68 a partition, where the layout of a013e7b gave 276:
+the four ``scan_in`` ports that met a partition pin have port buffers since
+3796303. Every own script passed on this layout. The skew across the
+hierarchy grew by 1.2 ps to 98.0 ps against the limit of 100 ps, which
+leaves the top's clock tree little room for any later change.

@@ -325,6 +325,31 @@ Area is standard-cell area.
      - 0 (router); sign-off DRC and LVS pass
      - 55,369
      - 7,166
+   * - rebuild of the top's hold fixes, stopped (``outline-closure.rst``)
+     - cf7fea5
+     - link_port and link_bridge
+     - partition signed off again, byte for byte; top stopped in detailed
+       routing
+     - not reached
+     - not reached
+     - 4 scan_in paths 21.1 to 49.3 ps short at shift SS after repair
+       (placement parasitics), no buffer inserted
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - release-1.0, make -k signoff, clean checkout (``release-1.0.rst``)
+     - 30f94ac
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of each, every own script, hand-off
+       views
+     - +2.2 (sign-off)
+     - 0.0
+     - +1.4 ps SS, TX output; +6.8 ps FF on register paths (sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - 55,424
+     - 7,170
 
 Records:
 
@@ -340,10 +365,11 @@ Records:
   at commits e60a2b5, fa6bc61 and 525486d, and a second build at 525486d that
   repeated the first byte for byte.
 * ``outline-closure.rst``: the outlines sized for the specified utilization,
-  the partition's placement density, and the run at a013e7b whose hold misses
-  decided the top's repair margins.
-* ``release-1.0.rst``: run release-1.0, ``make -k signoff`` at the release
-  commit, and ``signoff run --release`` at both levels.
+  the partition's placement density, the run at a013e7b whose hold misses
+  decided the top's repair margins, and the run at 30f94ac that met them.
+* ``release-1.0.rst``: run release-1.0, ``make -k signoff`` at commit
+  30f94ac, whose build inputs the release commit shares, and ``signoff run
+  --release`` at both levels.
 * ``partition-route.rst``: the partition's clock tree, routing and sign-off,
   the failures on the way and their fixes.
 * ``top-clock-tree.rst``: the top's first clock tree and the changes that took

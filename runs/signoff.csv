@@ -8,19 +8,19 @@ link_bridge,bench_load_end_ns,6325.5
 link_bridge,bench_load_start_ns,1725.5
 link_bridge,bench_rx_to_buffer_cycles,13
 link_bridge,bench_stream_interval_cycles,2
-link_bridge,cell_area_um2,7152
-link_bridge,core_area_um2,32915.8
-link_bridge,die_area_um2,33704.3
-link_bridge,excepted_endpoints,1290
+link_bridge,cell_area_um2,7169.95
+link_bridge,core_area_um2,31839.2
+link_bridge,die_area_um2,32614.9
+link_bridge,excepted_endpoints,1308
 link_bridge,exceptions,20
-link_bridge,hold_slack_ns,0.00144
+link_bridge,hold_slack_ns,0.001433
 link_bridge,max_delays_ns,11
 link_bridge,period_ns,1
-link_bridge,power_mw,106.694
-link_bridge,setup_slack_ns,0.00296
+link_bridge,power_mw,106.797
+link_bridge,setup_slack_ns,0.002214
 link_bridge,synth_cells,54777
-link_bridge,timed_endpoints,36209
-link_bridge,wire_length_um,351661
+link_bridge,timed_endpoints,36233
+link_bridge,wire_length_um,350637
 link_port,bench_cycles,9223
 link_port,bench_flit_interval_cycles,2
 link_port,bench_idle_end_ns,8858.5

@@ -10,59 +10,95 @@ TX queue and launch) around a `link_bridge` top with the crossbar, eight
 `fakeregfile_128x64` release-buffer SRAMs, 11 per-domain phase counters, four
 release schedulers and an AHB-Lite register block.
 
-![link_bridge routed at commit a013e7b, M1 to M7, with the four partitions](runs/images/link_bridge_route.png)
+![link_bridge routed at commit 30f94ac, M1 to M7, with the four partitions](runs/images/link_bridge_route.png)
 
-`make -k signoff` builds both levels from a clean checkout to GDS, judges
-them and writes the hand-off views. Its last complete run, at commit a013e7b
-at the outlines that the specified utilization gives (84.24 x 42.12 um and
-177.12 x 184.14 um), signed off the partition: `SIGNOFF PASS link_port`.
-The top, `link_bridge`, failed sign-off on hold alone, besides the link
-ports' `tool:` row in `signoff/pending`: four scan_in paths into the
-partitions, -36.8 ps at SS in the shift mode, and one path into run control,
--1.3 ps at FF (`runs/outline-closure.rst`). Commits cf7fea5 and 3796303 mend
-both in the top's repair sessions and placement; the top has not yet been
-judged with them, so the design is not signed off and release 1.0 is not
-made.
+Release 1.0 is the layout that `make -k signoff` built from a clean checkout
+at commit 30f94ac (run release-1.0, `runs/release-1.0.rst`), at the outlines
+that the specified utilization gives: 84.24 x 42.12 um for the partition and
+177.12 x 184.14 um for the top. The partition is signed off, `SIGNOFF PASS
+link_port`. The top, `link_bridge`, passes every sign-off check but one and
+is not signed off: `SIGNOFF OPEN link_bridge`, open only on the link ports'
+`tool:` row in `signoff/pending`. Every project script passes on the same
+layout.
 
 ## Targets and results
 
-The figures are from the `make -k signoff` run at commit a013e7b
-(`runs/outline-closure.rst`): sign-off's runs of both levels and the scripts
-that the target runs on the same routed layout. `runs/signoff.csv` holds the
-partition's recorded figures of that layout, judged again in the project's
-checkout with the lock compared (`SIGNOFF PASS link_port: 27 passed`), and
-the top's of commit 525486d. `runs/runs.rst` lists every run. Timing is
-sign-off's: extracted parasitics, propagated clocks, 5% OCV, setup and hold
-at SS, TT and FF in both modes; at the top, sign-off times the partitions
-through their Liberty views, and `make flat-timing` reads both levels'
-netlists and parasitics. Figures that pass through the SRAMs rest on their
-typical-only model and are estimates.
+The figures are from run release-1.0 at commit 30f94ac: sign-off's runs of
+both levels and the scripts that `make -k signoff` runs on the same routed
+layout. `runs/signoff.csv` holds sign-off's recorded figures of that layout,
+judged again in the project's checkout with the locked limits compared, and
+`runs/runs.rst` lists every run. Timing is sign-off's: extracted parasitics,
+propagated clocks, 5% OCV, setup and hold at SS, TT and FF in both modes. At
+the top, sign-off times the partitions through their Liberty views, and
+`make flat-timing` reads both levels' netlists and parasitics. Figures that
+pass through the SRAMs rest on their typical-only model and are estimates.
 
 | target | limit | link_port | link_bridge |
 | --- | --- | --- | --- |
 | flit interval, worst port and direction (bench `workload`) | 2.0 core cycles | 2.000 | 2.000 |
 | RX pins to release-buffer write (bench `stream_one_domain`) | 18 core cycles | 13 | 13 |
-| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +2.97 ps (FF), setup met (latch borrowing to 0.0) | FAIL: hold -36.8 ps (shift SS, scan_in[5] to u_port1/scan_in[1]; 7 endpoints) and -1.3 ps (FF, u_run_control/halt_q_reg/SI); setup +2.1 ps (TT); flat timing fails on the same paths (-18.4 ps shift SS, -1.8 ps shift FF, -1.3 ps func FF), setup +5.6 ps SS |
-| RX clock and data to each lane's capture flops | 60 ps | measured in each instance, next column | pass, 39.5 ps SS, 21.2 ps FF, all four instances |
+| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +2.97 ps (FF), setup met (latch borrowing to 0.0) | pass: setup +2.2 ps (TT, TX output), +5.6 ps on register paths (SS); hold +1.4 ps (SS, TX output), +6.8 ps on register paths (FF, into an SRAM, estimate) |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | - | pass: setup +5.6 ps (SS), hold +2.8 ps (FF) |
+| RX clock and data to each lane's capture flops | 60 ps | measured in each instance, next column | pass, 39.4 ps SS, 21.2 ps FF, all four instances |
 | RX capture-clock spread across a port's lanes | 80 ps | measured in each instance | pass, 39.9 ps SS, 19.5 ps FF |
-| TX transitions from the midpoint between tx_clk edges | 70 ps | measured in each instance | pass, 16.7 ps SS, 12.1 ps FF |
-| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 75.8 to 76.3 ps SS, 42.5 to 42.8 ps FF | pass, 96.8 ps SS, 80.4 ps FF across the hierarchy |
-| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 300.4 to 301.2 ps SS | pass, 573.9 ps SS from the top pin (347.2 ps FF) |
+| TX transitions from the midpoint between tx_clk edges | 70 ps | measured in each instance | pass, 17.0 ps SS, 12.1 ps FF |
+| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 75.8 to 76.3 ps SS, 42.5 to 42.8 ps FF | pass, 98.0 ps SS, 80.5 ps FF across the hierarchy |
+| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 300.5 to 301.2 ps SS | pass, 573.5 ps SS from the top pin (346.4 ps FF) |
 | rx_clk insertion | 350 ps | 308.2 to 309.6 ps SS | (the partition's figure, in each instance) |
 | tx_clk insertion | 420 ps | 354.7 to 355.4 ps SS | (the partition's figure, in each instance) |
-| idle standard-cell power over full load, both levels | 15% | - | pass, 5.94% (2.535 of 42.693 mW, routed netlists of both levels, extracted parasitics) |
-| SLVT share of cells | 35% | 0.6% | 1.0% of all 106,333 cells of both levels |
-| utilization, as a target within one outline step | 60% / 54% | 59.85% (60 +-1.63) | pass, 54.05% (54 +-0.29) |
+| idle standard-cell power over full load, both levels | 15% | - | pass, 5.94% (2.534 of 42.688 mW, routed netlists of both levels, extracted parasitics) |
+| SLVT share of cells | 35% | 0.6% | 1.0% of all 106,388 cells of both levels |
+| utilization, as a target within one outline step | 60% / 54% | 59.85% (60 +-1.63) | pass, 54.07% (54 +-0.29) |
 | die area (goals) | 3,550 / 32,650 um2 | 3,548.2 um2 (84.24 x 42.12 um) | 32,614.9 um2 (177.12 x 184.14 um) |
 | channels | 12 um | - | 6.05 um between partitions, 11.46 um in SRAM pairs |
 | routing layers | M1-M5 / M1-M7 | M2-M5 | M2-M7 |
 | IR drop | 1.0% / 2.0% | 0.18% | pass, 1.29% (estimate) |
 | DRC, LVS, router violations | none beyond a stock block | pass, 0 | pass, 0 |
-| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 12,741 | 55,369 (106,333 in all with the four partitions) |
+| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 12,741 | 55,424 (106,388 in all with the four partitions) |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all / control | 85% / 70% | 100% / 100% | 96.7% / 95% (29 of 30, 19 of 20) |
 | scan shift through every chain | pass | pass, 4 chains of 636 to 638 flops | pass, 8 chains of 2,087 to 2,093 flops through the partitions, routed netlists |
 | four-state reset simulation, RTL and synthesized netlist | no output unknown | - | pass, 16 of 16 outputs known |
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its figures come from run release-1.0, `make
+-k signoff` at commit 30f94ac from a clean checkout with 8 threads (2 hours
+16 minutes, `runs/release-1.0.rst`). The tagged commit differs from 30f94ac
+only in this file, `doc/`, `runs/` and the reason text of the row in
+`signoff/pending`, so it builds the same databases.
+
+| level | `signoff run --record` | `signoff run --release` |
+| --- | --- | --- |
+| `link_port` | `SIGNOFF PASS link_port: 27 passed` | `SIGNOFF PASS link_port: 28 passed` |
+| `link_bridge` | `SIGNOFF OPEN link_bridge (not signed off): 28 passed; open: electrical` | `SIGNOFF FAIL link_bridge (not signed off): 29 passed; failed: electrical`, the same `tool:` row, which the release bars do not allow to stay open |
+
+Signed off: `link_port`, the partition, at every mode and corner. Not signed
+off: `link_bridge`, the top, which passes every check but `electrical`. That
+check stays open on one row of `signoff/pending`:
+
+| pending row | figure | reason |
+| --- | --- | --- |
+| `link_bridge:electrical:port_buffers` | 272 ports meet a partition pin with no top-level buffer | `tool:` sign-off takes a hardened partition's pin for logic. Each of the 272 link, forwarded-clock and RX-reset ports is wired from the die edge to the partition pin 1.08 um below it, and each has its own port buffer inside the partition at that edge, which the partition's sign-off finds. The partition's sign-off and the top's LVS stand in. |
+
+`make -k signoff` also writes the hand-off views. `make handoff` gathers
+them from the routed databases into `build/handoff/<level>/`, with
+`build/handoff/manifest.txt` naming each file's level, corner or mode and
+commit:
+
+| view | link_port | link_bridge |
+| --- | --- | --- |
+| GDS | `link_port.gds` | `link_bridge.gds` |
+| abstract LEF | `link_port.lef` | `link_bridge.lef` |
+| Liberty, SS, TT and FF, each written in a session of its own | `link_port_<corner>.lib` | `link_bridge_<corner>.lib` (estimate) |
+| routed netlist | `link_port.v` | `link_bridge.v` |
+| SPEF, one for all corners (the kit has one RC model) | `link_port.spef` | `link_bridge.spef` (estimate) |
+| SDC per mode | `link_port.func.sdc`, `link_port.shift.sdc` | `link_bridge.func.sdc`, `link_bridge.shift.sdc` |
+
+The per-lane skew table of all four instances (RX and TX, SS and FF) is in
+`runs/lane_skew.txt` and the idle power ratio in `runs/idle_power.txt`, both
+copied from run release-1.0 by `make release-tables`. `doc/integration.rst`
+holds the integration notes.
 
 ## Closed and open
 
@@ -71,16 +107,27 @@ Closed at this commit:
   routed-to-synthesized area of the 525486d build (`doc/spec.rst`,
   Floorplan): 84.24 x 42.12 um (3,548.2 um2, goal 3,550) and 177.12 x
   184.14 um (32,614.9 um2, goal 32,650), with routed utilization 59.85% and
-  54.05% against targets of 60% and 54%. Sign-off's `goals` check passes at
+  54.07% against targets of 60% and 54%. Sign-off's `goals` check passes at
   both levels, and `make layout-figures` accepts only a figure within one
   outline step of its target.
 - The partition, `link_port`, from RTL to GDS by `make`, signed off
-  (`SIGNOFF PASS link_port`, run at a013e7b, judged again with the lock
-  compared; `signoff run --release` passes too, 28 checks): setup and hold in both modes at SS, TT and FF with extracted
+  (`SIGNOFF PASS link_port`; `signoff run --release` passes too, 28
+  checks): setup and hold in both modes at SS, TT and FF with extracted
   parasitics, DRC and LVS, IR drop 0.18%, 100% of the drawn mutants caught.
   Its placement density (0.63) spreads the cells over the whole core but the
   north-east corner under the TX pins, where the TX launch flops and spine
   stand (`runs/images/link_port_place.png`).
+- Hold at the top. The a013e7b layout missed it on the scan_in ports' paths
+  into the partitions and at core_clk's register branch; the repair margins
+  of cf7fea5 and the scan_in port buffers of 3796303 mend both, and sign-off
+  and flat timing pass in both modes at SS and FF
+  (`runs/outline-closure.rst`).
+- At the top, every sign-off check but `electrical` passes at the new
+  outline: slack, DRC, LVS, IR drop (estimate), power, crossings, clocks,
+  equivalence, gate-level simulation, mutants, levels and goals. The
+  per-lane table of all four instances, the clock report, the layout
+  figures, the idle ratio, the scan shift simulation, the four-state
+  simulation and flat timing pass on the same layout.
 - The top's scan chains balanced: each of the eight runs through one chain
   of an east and one of a west partition, with a lockup latch behind each,
   then an eighth of the top's flops, 2,087 to 2,093 flops a chain (mean
@@ -91,12 +138,6 @@ Closed at this commit:
   and a flit without the link active lead finds the RX gate shut. The two
   mutants that hold a core gate open are caught; three patches in
   `tests/cases/bench/` make the run fail.
-- At the top, every sign-off check but `slack` passes at the new outline:
-  DRC, LVS, IR drop (estimate), power, crossings, clocks, equivalence,
-  gate-level simulation, mutants, levels and goals. The per-lane table of
-  all four instances, the clock report, the layout figures, the idle ratio,
-  the scan shift simulation and the four-state simulation pass on the same
-  layout.
 - `make handoff` gathers GDS, abstract LEF, Liberty at SS, TT and FF (each
   written in a session of its own, without driving cells on the clock
   ports), the routed netlist, SPEF and both SDCs of both levels with a
@@ -114,32 +155,21 @@ Closed at this commit:
   with its report.
 
 Open:
-- Hold at the top. The run at a013e7b missed it on the scan_in ports' paths
-  into the partitions (-36.8 ps at SS in the shift mode) and on one path into
-  the registers of core_clk's register branch (-1.3 ps at FF); flat timing
-  fails on the same paths. Placement parasitics had read both as met
-  (`runs/outline-closure.rst`). Commit cf7fea5 gives those paths more margin
-  in the top's repair sessions; a rebuild with it, stopped after those
-  sessions, showed the scan_in nets taking no hold buffer at all, since as nets from a port straight to a
-  partition pin they were dont_touch, and commit 3796303 buffers the scan_in
-  ports at placement. The top has not been judged with both.
-- The link ports' `tool:` row: the 276 link, clock and reset ports meet a
-  partition pin with no top-level buffer; each has its own buffer inside the
-  partition at that edge. Sign-off takes the partition pin for logic, and
-  signoff 1.6d still does on the new layout. With hold mended it would be the
-  only item that keeps the top from `SIGNOFF PASS`.
-- Release 1.0 (`make -k signoff` from a clean checkout at the release commit,
-  `signoff run --release` at both levels, the per-lane skew table and idle
-  ratio in `runs/`, the tag) is not made.
-- Narrow margins at the new outline: core_clk skew 96.8 ps across the
-  hierarchy (limit 100) and 76 ps inside each partition (limit 80), where
-  the 525486d layout had 60.9 and 57 ps; the TX window through the
-  partitions' views is about 5 ps wide at SS, and the ECO stage's flavour
-  trims hold each port inside it.
+- `link_bridge` is not signed off. The link ports' `tool:` row stays open:
+  the 272 link, forwarded-clock and RX-reset ports meet a partition pin with
+  no top-level buffer, and each has its own buffer inside the partition at
+  that edge. Sign-off takes the partition pin for logic, and signoff 1.6d
+  still does on the layout of 30f94ac, where it is the top's only open item.
+  The partition's sign-off and the top's LVS stand in for it.
+- Narrow margins: core_clk skew 98.0 ps across the hierarchy (limit 100)
+  and 76 ps inside each partition (limit 80), where the 525486d layout had
+  60.9 and 57 ps; the TX window through the partitions' views holds +1.4 ps
+  of hold and +2.2 ps of setup at the ports, which the ECO stage's flavour
+  trims set on each build.
 - The top's band leaves its corners empty at placement
-  (`runs/images/link_bridge_place.png`, commit a013e7b): the placer packs at
-  a density of 0.65 over a 52% average. A density nearer the average, as the
-  partition now has, is the next step there.
+  (`runs/images/link_bridge_place.png`): the placer packs at a density of
+  0.65 over a 52% average. A density nearer the average, as the partition
+  now has, is the next step there.
 - One mutant of each kind survives at the top, 29 of 30 and 19 of 20:
   holding haddr[4] at 1 in the AHB slave's test of `word >= 8` changes no
   result, because the test depends on word bits 5 to 3 only, but the tool's
@@ -149,11 +179,13 @@ Open:
   receiver finds it.
 - A core reset cuts the TX link cycle in flight; the FPGA must discard that
   flit (`doc/design_review.rst`, T2).
-- Builds repeat only at the same thread count.
+- Builds repeat only at the same thread count; run release-1.0 used 8.
 - The partition and the top are off their planned sizes (20,000 and
-  16,000): the partition places 12,741 cells and the top 55,369 (106,333 in
+  16,000): the partition places 12,741 cells and the top 55,424 (106,388 in
   all). The top's synthesized netlist stays inside 1.5 times its limits
   file, so the size check passes.
+- The SRAMs have only a typical-corner model, so timing through them, the
+  top's IR drop and every power figure that includes them are estimates.
 
 ## RTL freeze
 
