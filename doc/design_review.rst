@@ -123,7 +123,8 @@ run by ``make model``.
        corner, so about 1,150 SRAM inputs fail hold.
      - minor
      - Hold buffers on the SRAM inputs are counted in the top's cell budget.
-     - hold at FF in the sign-off timing run of ``link_bridge``, not run yet
+     - hold at FF in the sign-off of ``link_bridge``, run release-1.0:
+       +6.8 ps, worst on an SRAM data input (estimate)
    * - S1
      - The even list's head stamped ``s`` is picked at ``k``. At ``k+1`` that list
        is still loading its new head, also stamped ``s``, and the odd list's
