@@ -99,6 +99,22 @@ that the clean build recorded.
 ``link_port`` is signed off. ``link_bridge`` is not: it passes every check
 but ``electrical``, which stays open on the ``tool:`` row alone.
 
+Repeat at commit de312e0
+------------------------
+
+A second ``make -k signoff`` ran in another fresh clone, at commit de312e0,
+whose build and sign-off inputs are the release commit's. It took 2 hours 15
+minutes with 8 threads, sharing the machine with the sign-off runs above,
+and ended with exit status 0 and the same verdicts: ``SIGNOFF PASS
+link_port: 26 passed`` and ``SIGNOFF OPEN link_bridge (not signed off): 27
+passed; open: electrical``. Its ``final.odb``, netlists and Liberty views
+are byte for byte those of release-1.0 at both levels, and KLayout's
+LayoutDiff finds the top's GDS identical. The SPEF and GDS files differ only
+in their dates. Sign-off's figures and items are equal but for the RTL
+simulation's run time. The reports of flat timing, the lane table, the clock
+report, the layout figures and the idle ratio are equal line for line, and
+the scan shift, four-state and hand-off steps pass again.
+
 What changed since the last full run
 ------------------------------------
 

@@ -66,7 +66,9 @@ Release 1.0 is tagged `v1.0`. Its figures come from run release-1.0, `make
 -k signoff` at commit 30f94ac from a clean checkout with 8 threads (2 hours
 16 minutes, `runs/release-1.0.rst`). The tagged commit differs from 30f94ac
 only in this file, `doc/`, `runs/` and the reason text of the row in
-`signoff/pending`, so it builds the same databases.
+`signoff/pending`, so it builds the same databases. A second clean
+`make -k signoff` at commit de312e0, which has the tagged commit's build
+and sign-off inputs, gave the same verdicts and byte-identical databases.
 
 | level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
