@@ -27,8 +27,8 @@ scripts and the top's views.
    * - ``signoff run signoff/link_port.toml --record``
      - ``SIGNOFF PASS link_port: 26 passed``. Setup met (latch borrowing to
        0.0 ps), hold +2.97 ps (FF), IR drop 0.18%, 30 of 30 mutants caught.
-       The partition is byte for byte the one of commits a013e7b and
-       cf7fea5.
+       Every recorded figure equals that of the partitions of commits
+       a013e7b and cf7fea5, which were byte for byte the same.
    * - ``signoff run signoff/link_bridge.toml --record``
      - ``SIGNOFF OPEN link_bridge (not signed off): 27 passed; open:
        electrical``. The one open item is the ``tool:`` row of
