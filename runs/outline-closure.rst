@@ -244,13 +244,12 @@ Run at commit 30f94ac
 
 ``make -k signoff`` in a fresh clone of commit 30f94ac (run release-1.0,
 ``runs/release-1.0.rst``) built the partition again, with every recorded
-figure equal to that of a013e7b, and the top
-with both fixes. Placement now buffers each ``scan_in`` port, so those nets
-are no longer dont_touch and the repair sessions could delay them
-(``scan_in[5]`` now drives the hold buffer ``hold11974``), and the FF
-session with the 23 ps uncertainty inserted 1,571 hold buffers, as in the
-stopped rebuild. After routing, the ECO stage read a worst
-hold of -0.3 ps at FF and mended it with one swap:
+figure equal to that of a013e7b, and the top with both fixes. Placement now
+buffers each ``scan_in`` port, so those nets are no longer dont_touch and the
+repair sessions could delay them (``scan_in[5]`` now drives the hold buffer
+``hold11974``), and the FF session with the 23 ps uncertainty inserted 1,571
+hold buffers, as in the stopped rebuild. After routing, the ECO stage read a
+worst hold of -0.3 ps at FF and mended it with one swap:
 
 .. code-block:: none
 

@@ -11,8 +11,9 @@ Run release-1.0
 ---------------
 
 ``make -k signoff`` ran in a fresh clone of commit 30f94ac with an empty
-``build/``, at the Makefile's default of 8 threads, alone on the 15-core
-machine but for one CI run of 15 minutes. It started at 16:56 UTC on
+``build/``, at the Makefile's default of 8 threads, on the 15-core machine
+beside one CI run of 15 minutes and, in its last 8 minutes, the start of the
+runs below. It started at 16:56 UTC on
 2026-12-21 and ended at 19:12 UTC, 2 hours 16 minutes in all, with exit
 status 0: 14 minutes for the partition to GDS, 5 for its views and
 sign-off, 69 for the top to GDS, 13 for the top's sign-off and 34 for the
