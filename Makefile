@@ -348,8 +348,9 @@ FOUR_STATE_DIR ?= build/four_state
 FOUR_STATE_VIEWS ?= rtl netlist
 FOUR_STATE_SKIP_RESET ?=
 FOUR_STATE_NETLISTS ?= build/link_bridge/1_synth.v build/link_port/1_synth.v
+FOUR_STATE_DESIGN ?=
 four-state:
-	FOUR_STATE_DIR=$(FOUR_STATE_DIR) FOUR_STATE_VIEWS="$(FOUR_STATE_VIEWS)" \
+	FOUR_STATE_DIR=$(FOUR_STATE_DIR) FOUR_STATE_VIEWS="$(FOUR_STATE_VIEWS)" FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) \
 	  FOUR_STATE_SKIP_RESET=$(FOUR_STATE_SKIP_RESET) FOUR_STATE_NETLISTS="$(FOUR_STATE_NETLISTS)" \
 	  tclsh scripts/four_state_sim.tcl
 
@@ -358,15 +359,19 @@ IDLE_POWER_DIR ?= build/idle_power
 IDLE_POWER_CASE ?=
 IDLE_POWER_CLOCKS ?=
 IDLE_POWER_STAGE ?=
+IDLE_POWER_DESIGN ?=
+IDLE_POWER_BUILD_link_port ?=
 .PHONY: idle-power
 idle-power:
 	IDLE_POWER_DIR=$(IDLE_POWER_DIR) IDLE_POWER_CASE=$(IDLE_POWER_CASE) IDLE_POWER_CLOCKS=$(IDLE_POWER_CLOCKS) \
-	  IDLE_POWER_STAGE=$(IDLE_POWER_STAGE) tclsh scripts/idle_power.tcl
+	  IDLE_POWER_STAGE=$(IDLE_POWER_STAGE) IDLE_POWER_DESIGN=$(IDLE_POWER_DESIGN) \
+	  IDLE_POWER_BUILD_link_port=$(IDLE_POWER_BUILD_link_port) tclsh scripts/idle_power.tcl
 
 # every level from the committed files to GDS, sign-off of each level with its figures recorded, then the
-# project's own checks on the routed views; run it with make -k so that one failure doesn't hide the others
+# project's own checks on the routed views; then the same for the TX reset ECO (eco/tx_reset/eco.mk), and the
+# hand-off views from the ECO'd databases. Run it with make -k so that one failure doesn't hide the others.
 .PHONY: signoff signoff-link_port signoff-link_bridge signoff-scan
-signoff: signoff-link_port signoff-link_bridge signoff-scan four-state measure idle-power handoff
+signoff: signoff-link_port signoff-link_bridge signoff-scan four-state measure idle-power signoff-tx_reset handoff
 
 signoff-link_port: build/link_port/final.gds build/link_port/link_port.lef
 	signoff run signoff/link_port.toml --record
@@ -379,3 +384,4 @@ signoff-scan: build/link_port/final.odb build/link_bridge/final.odb
 	$(MAKE) scan-sim LEVEL=link_bridge
 
 include handoff.mk
+include eco/tx_reset/eco.mk

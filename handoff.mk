@@ -4,20 +4,30 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_BUILD_DIR ?=
 HANDOFF_LEVELS := link_port link_bridge
 
-# the top times through the SRAMs, whose only Liberty is typical and is read at every corner
-HANDOFF_ESTIMATED := link_bridge
+# Release 1.1 hands off the TX reset ECO: the partition's views come from its ECO'd database, and the top's GDS is
+# the released top streamed with that partition. The top's database is the released one, so its other views are too.
+HANDOFF_ECO := tx_reset
+handoff_folder = $(if $(HANDOFF_ECO),$(1)/$(2)_$(HANDOFF_ECO),$(1)/$(2))
+handoff_port = $(call handoff_folder,$(1),link_port)
+handoff_top_gds = $(call handoff_folder,$(1),link_bridge)/final.gds
 
-# five words a view: level, kind, corner or mode, note and file. The kit's extraction rules hold one RC model, so
-# one SPEF of each level serves every corner.
-handoff_note = $(if $(filter $(1),$(HANDOFF_ESTIMATED)),estimate,-)
-handoff_views = $(foreach level,$(HANDOFF_LEVELS),\
-  $(level) gds - - $(1)/$(level)/final.gds \
-  $(level) lef - - $(1)/$(level)/$(level).lef \
-  $(foreach corner,SS TT FF,\
-    $(level) liberty $(corner) $(call handoff_note,$(level)) $(1)/$(level)/$(level)_$(corner).lib) \
-  $(level) netlist - - $(1)/$(level)/final.v \
-  $(level) spef SS/TT/FF $(call handoff_note,$(level)) $(1)/$(level)/final.spef \
-  $(foreach mode,func shift,$(level) sdc $(mode) - constraints/$(level).$(mode).sdc))
+# five words a view: level, kind, corner or mode, note and file. The note is eco for a view of the ECO, estimate for
+# the top's timing, which goes through the SRAMs' typical-only model, or -. The kit's extraction rules hold one RC
+# model, so one SPEF of each level serves every corner.
+eco_note = $(if $(HANDOFF_ECO),eco,-)
+handoff_views = \
+  link_port gds - $(eco_note) $(call handoff_port,$(1))/final.gds \
+  link_port lef - $(eco_note) $(call handoff_port,$(1))/link_port.lef \
+  $(foreach corner,SS TT FF,link_port liberty $(corner) $(eco_note) $(call handoff_port,$(1))/link_port_$(corner).lib) \
+  link_port netlist - $(eco_note) $(call handoff_port,$(1))/final.v \
+  link_port spef SS/TT/FF $(eco_note) $(call handoff_port,$(1))/final.spef \
+  $(foreach mode,func shift,link_port sdc $(mode) - constraints/link_port.$(mode).sdc) \
+  link_bridge gds - $(eco_note) $(call handoff_top_gds,$(1)) \
+  link_bridge lef - - $(1)/link_bridge/link_bridge.lef \
+  $(foreach corner,SS TT FF,link_bridge liberty $(corner) estimate $(1)/link_bridge/link_bridge_$(corner).lib) \
+  link_bridge netlist - - $(1)/link_bridge/final.v \
+  link_bridge spef SS/TT/FF estimate $(1)/link_bridge/final.spef \
+  $(foreach mode,func shift,link_bridge sdc $(mode) - constraints/link_bridge.$(mode).sdc)
 
 HANDOFF_VIEWS := $(call handoff_views,$(or $(HANDOFF_BUILD_DIR),build))
 HANDOFF_FILES := $(filter %.gds %.lef %.lib %.v %.spef %.sdc,$(HANDOFF_VIEWS))
@@ -28,4 +38,5 @@ $(foreach level,$(HANDOFF_LEVELS),\
 
 .PHONY: handoff
 handoff: $(if $(HANDOFF_BUILD_DIR),,$(HANDOFF_FILES))
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BUILD_DIR=$(HANDOFF_BUILD_DIR) tclsh scripts/handoff.tcl $(HANDOFF_VIEWS)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BUILD_DIR=$(HANDOFF_BUILD_DIR) HANDOFF_ECO=$(HANDOFF_ECO) \
+	  tclsh scripts/handoff.tcl $(HANDOFF_VIEWS)

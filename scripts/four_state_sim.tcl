@@ -15,7 +15,9 @@ proc read_text {path} {
   return $text
 }
 
-set design [json::json2dict [read_text $root/designs/link_bridge.json]]
+# FOUR_STATE_DESIGN names another design description, such as an ECO's with its patched RTL
+set design_file [expr {[info exists ::env(FOUR_STATE_DESIGN)] && $::env(FOUR_STATE_DESIGN) ne "" ? $::env(FOUR_STATE_DESIGN) : "designs/link_bridge.json"}]
+set design [json::json2dict [read_text $root/$design_file]]
 set rtl_files [lmap file [dict get $design files] {file join $root $file}]
 set sram_model $root/rtl/model/fakeregfile_128x64.sv
 file mkdir $out_dir

@@ -73,6 +73,12 @@ if {$build_dir eq ""} {
   puts $stream "views       from $build_dir as found, not rebuilt, so the commit above is the checkout's and the"
   puts $stream "            build may come from another; the SDC files come from the checkout"
 }
+if {[info exists ::env(HANDOFF_ECO)] && $::env(HANDOFF_ECO) ne ""} {
+  set eco $::env(HANDOFF_ECO)
+  puts $stream "eco         views noted eco come from the $eco ECO: link_port from link_port_$eco/, the top's GDS from"
+  puts $stream "            link_bridge_$eco/, the released top streamed with that partition; the top's database is"
+  puts $stream "            the released one, and so are its other views"
+}
 puts $stream "spef        the kit's extraction rules hold one RC model, so each level has one SPEF for SS, TT and FF"
 puts $stream "estimate    timing through fakeregfile_128x64, whose only Liberty is typical and is read at every corner"
 puts $stream ""

@@ -123,7 +123,9 @@ set power_dir $out_dir/power/$case
 file mkdir $out_dir/logs $out_dir/netlist $out_dir/models $out_dir/sim $out_dir/activity $power_dir
 
 # design and bench
-set design [json::json2dict [read_text [need designs/link_bridge.json "design description"]]]
+# IDLE_POWER_DESIGN names another design description, such as an ECO's with its patched bench
+set design_file [expr {[info exists ::env(IDLE_POWER_DESIGN)] && $::env(IDLE_POWER_DESIGN) ne "" ? $::env(IDLE_POWER_DESIGN) : "designs/link_bridge.json"}]
+set design [json::json2dict [read_text [need $design_file "design description"]]]
 set bench_files {}
 foreach file [dict get $design bench files] {
   lappend bench_files [need $file "bench file"]
@@ -140,15 +142,21 @@ set wrapper [need scripts/idle_power_tb.sv "simulation wrapper"]
 set kit_models $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # netlists: a routed level's own, else one written from its placed database; IDLE_POWER_STAGE=placed
-# takes the placed databases of both, and IDLE_POWER_DB_<level> names another database of that level
+# takes the placed databases of both, IDLE_POWER_DB_<level> names another database of that level, and
+# IDLE_POWER_BUILD_<level> another routed build folder, such as an ECO's
 set levels {link_bridge link_port}
 set placed_only [expr {[info exists ::env(IDLE_POWER_STAGE)] && $::env(IDLE_POWER_STAGE) eq "placed"}]
 set jobs {}
 foreach level $levels {
-  if {[file exists build/$level/final.v] && !$placed_only} {
+  set build_dir build/$level
+  if {[info exists ::env(IDLE_POWER_BUILD_$level)] && $::env(IDLE_POWER_BUILD_$level) ne ""} {
+    set build_dir [need $::env(IDLE_POWER_BUILD_$level)/final.v "$level netlist"]
+    set build_dir [file dirname $build_dir]
+  }
+  if {[file exists $build_dir/final.v] && !$placed_only} {
     set stage($level) routed
-    set netlist($level) [need build/$level/final.v "$level netlist"]
-    set spef($level) [need build/$level/final.spef "$level parasitics"]
+    set netlist($level) [need $build_dir/final.v "$level netlist"]
+    set spef($level) [need $build_dir/final.spef "$level parasitics"]
     set level_source($level) $netlist($level)
     continue
   }
