@@ -1,11 +1,11 @@
 include = "signoff/link_bridge.limits.toml"
 design = "designs/link_bridge_tx_reset.json"
 
-# release 1.1: the released top with the TX reset ECO in its partitions. The top's database is the released one;
-# its GDS is streamed again with the ECO'd partition's layout, and the partitions' views are the ECO's
+# release 1.1: the released top with the TX reset ECO in its partitions. The top's database is a copy of the
+# released one; its GDS is streamed again with the ECO'd partition's layout, and the partitions' views are the ECO's
 [files]
 synth = "build/link_bridge/1_synth.v"
-odb = "build/link_bridge/final.odb"
+odb = "build/link_bridge_tx_reset/final.odb"
 gds = "build/link_bridge_tx_reset/final.gds"
 
 [frozen]
