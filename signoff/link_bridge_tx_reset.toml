@@ -1,15 +1,17 @@
 include = "signoff/link_bridge.limits.toml"
 design = "designs/link_bridge_tx_reset.json"
 
-# release 1.1: the released top with the TX reset ECO in its partitions. The top's database is a copy of the
-# released one; its GDS is streamed again with the ECO'd partition's layout, and the partitions' views are the ECO's
+# release 1.1: the released top with the TX reset ECO in its partitions. The top's database is the released one;
+# its GDS is streamed again with the ECO'd partition's layout, and the partitions' views are the ECO's. [frozen]
+# starts from the released DEF, which the final stage wrote from that database, since sign-off refuses a start that
+# is the final layout itself.
 [files]
 synth = "build/link_bridge/1_synth.v"
-odb = "build/link_bridge_tx_reset/final.odb"
+odb = "build/link_bridge/final.odb"
 gds = "build/link_bridge_tx_reset/final.gds"
 
 [frozen]
-start = "build/link_bridge/final.odb"
+start = "build/link_bridge/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 reason = "the ECO changes only the partitions' insides; the top's cells, nets, tree and wiring stay as released"

@@ -87,12 +87,7 @@ $(ECO_PORT)/final.gds: $(ECO_PORT)/final.odb
 	  > $(ECO_PORT)/logs/10_gds.log 2>&1 || (tail -20 $(ECO_PORT)/logs/10_gds.log; rm -f $@; exit 1)
 	@grep -c "ERROR" $(ECO_PORT)/logs/10_gds.log | grep -qx 0 || (grep ERROR $(ECO_PORT)/logs/10_gds.log; rm -f $@; exit 1)
 
-# the top's database is the released one; sign-off judges this copy against it
-$(ECO_TOP)/final.odb: build/link_bridge/final.odb
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_PORT)/final.gds $(ECO_PORT)/link_port.lef
+$(ECO_TOP)/final.gds: build/link_bridge/final.odb $(ECO_PORT)/final.gds $(ECO_PORT)/link_port.lef
 	@echo "link_bridge_tx_reset 10_gds"
 	@mkdir -p $(ECO_TOP)/logs
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
@@ -110,7 +105,7 @@ $(ECO_PORT)/final.png: $(ECO_PORT)/final.gds flow/lib/gds_image.py
 
 .PHONY: eco-tx_reset eco-tx_reset-src
 eco-tx_reset-src: $(ECO_PORT_RTL)
-eco-tx_reset: $(ECO_PORT)/final.gds $(ECO_PORT)/link_port.lef $(ECO_TOP)/final.gds $(ECO_TOP)/final.odb
+eco-tx_reset: $(ECO_PORT)/final.gds $(ECO_PORT)/link_port.lef $(ECO_TOP)/final.gds
 
 # sign-off of the ECO'd partition, then of the released top with it, and the project's own checks on the ECO'd layout
 ECO_TX_DIR := $(CURDIR)/$(ECO_TX)
@@ -122,7 +117,7 @@ signoff-tx_reset: signoff-link_port_tx_reset signoff-link_bridge_tx_reset scan-s
 signoff-link_port_tx_reset: $(ECO_PORT)/final.gds $(ECO_PORT)/link_port.lef $(ECO_PORT_RTL)
 	signoff run signoff/link_port_tx_reset.toml --record
 
-signoff-link_bridge_tx_reset: $(ECO_TOP)/final.gds $(ECO_TOP)/final.odb signoff-link_port_tx_reset
+signoff-link_bridge_tx_reset: $(ECO_TOP)/final.gds signoff-link_port_tx_reset
 	signoff run signoff/link_bridge_tx_reset.toml --record
 
 scan-sim-tx_reset: $(ECO_PORT)/final.odb build/link_bridge/final.odb
