@@ -1,7 +1,5 @@
-# Release 1.1: the TX reset ECO on the released partition. The checkout's RTL and bench stay as released; the
-# patches here apply to a copy under build/, whose synthesis gives the new cones that the ECO stage copies into the
-# released routed database of link_port. The top keeps its released database and is streamed again with the ECO'd
-# partition's GDS.
+# release 1.1: the TX reset ECO on the released partition; the top keeps its released database and is streamed
+# again with the ECO'd partition
 ECO_TX := build/eco/tx_reset
 ECO_TX_SRC := $(ECO_TX)/src
 ECO_TX_PATCHES := eco/tx_reset/rtl.patch eco/tx_reset/bench.patch

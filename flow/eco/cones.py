@@ -1,6 +1,3 @@
-# Plans a functional ECO on a routed database: the fan-in cone of each changed register, from the resynthesized
-# netlist, down to nets that the database already has (a register output, a port, or a net of the same name). Writes
-# a Tcl file of odb edits for the ECO stage to source.
 import json
 import os
 import re
@@ -82,8 +79,9 @@ edits = []
 boundaries = []
 
 
+# the database net of a bit: a register output, a port or a net of the same name, else the bit's gate copied in with
+# its own cone; returned as a Tcl expression for the edits
 def net_of(bit):
-    """Tcl expression of the database net that carries bit, creating its cone where the database lacks it."""
     if bit in new_nets:
         return new_nets[bit]
     if bit in ("0", "1", "x", "z"):

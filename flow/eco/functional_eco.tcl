@@ -1,11 +1,7 @@
 source $::env(FLOW_DIR)/lib/design.tcl
 
-# A functional ECO on a routed database: the edits that flow/eco/cones.py planned from the resynthesized netlist,
-# the dead gates of the old cones removed, the new cells placed with every other cell locked, then an incremental
-# route of the nets whose pins changed, fill, and the database for the final stage.
 load_built_stage $::env(ECO_START_DB)
 set block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set fill_masters $kit_fill_cells
 
 proc is_fill {inst} {
