@@ -202,10 +202,13 @@ run by ``make model``.
        valid bit and upper half of the flit with a lower half and credit bit of
        0.
      - minor
-     - None in the RTL, which was frozen when this was found. A core reset
-       discards every flit in flight, and the FPGA must discard the flit of
-       the link cycle at the last ``tx_clk`` edge before the stop (integration
-       notes, obligations of the FPGA designs).
-     - interface specification (requests that meet); an Icarus simulation of
-       ``link_port`` alone showed the cut flit. No bench run covers it, since
-       the bench's link model would report the cut flit as a mismatch.
+     - The TX reset ECO of release 1.1 (``eco/tx_reset``), on the released
+       partition database: the lane launch registers take the core reset only
+       at an edge that would start a link cycle, so a link cycle whose
+       ``tx_clk`` rising edge has passed completes. Release 1.0 keeps the
+       fault.
+     - ``+test=reset_traffic`` with the ECO's bench patch, which asserts the
+       core reset at eight phases of a link cycle that carries flits on all
+       four ports. It fails on the release 1.0 RTL (two phases cut eight
+       flits) and passes on the patched RTL and in the ECO's sign-off, where
+       the fault ``eco/tx_reset/undo_fix.patch`` must fail it.

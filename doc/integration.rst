@@ -9,10 +9,14 @@ and registers are specified in the interface specification
 (``doc/spec.rst``).
 
 The outline of this release is 177.12 x 184.14 um for ``link_bridge`` and
-84.24 x 42.12 um for each ``link_port``. Measured figures below come from run
-release-1.0, the ``make -k signoff`` build at commit 30f94ac
-(``runs/release-1.0.rst``, ``runs/signoff.csv``), unless another run is named.
-Figures that rest on the SRAM's typical-only model are marked as estimates.
+84.24 x 42.12 um for each ``link_port``. Release 1.1 is the layout of release
+1.0 with the TX reset ECO in the four partitions (``runs/eco-tx-reset.rst``):
+36 cells added and 33 removed in each, and the top's database unchanged.
+Measured figures below come from run release-1.0, the ``make -k signoff``
+build at commit 30f94ac (``runs/release-1.0.rst``, ``runs/signoff.csv``),
+unless another run is named. The ECO moves none of them by more than 0.6 ps
+or 0.1%, as its record shows. Figures that rest on the SRAM's typical-only
+model are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -539,7 +543,11 @@ Hand-off views
 one folder for ``link_port`` and one for ``link_bridge``, and lists them in
 ``build/handoff/manifest.txt``. Its prerequisites are the routed views, so make
 first builds any that are missing or out of date. Nothing under ``build/`` is
-committed.
+committed. From release 1.1 on, the partition's views come from its ECO'd
+database in ``build/link_port_tx_reset/``, and the top's GDS is
+``build/link_bridge_tx_reset/final.gds``, the released top streamed with the
+ECO'd partition. The top's other views come from its released database, which
+the ECO leaves as it is. The manifest notes each view of the ECO as ``eco``.
 
 .. list-table::
    :header-rows: 1
@@ -663,10 +671,9 @@ interface specification gives, which are binding. In summary:
      - After a core reset the FPGA detects the stopped ``tx_clk<p>`` within 8
        link cycles (16 ns), stops sending and flushes its output pipeline
        within 32 link cycles (64 ns) of the last ``tx_clk<p>`` edge, and
-       resumes with full credits when ``tx_clk<p>`` restarts. The link cycle
-       at the last edge may be cut, as the interface specification gives
-       under requests that meet, so the FPGA discards the flit of that link
-       cycle.
+       resumes with full credits when ``tx_clk<p>`` restarts. It keeps
+       the flit of the link cycle at the last edge, which the bridge sends
+       whole from release 1.1 on.
    * - training
      - After an RX reset the FPGA sends the training pattern until software
        has seen ``st_rx_locked``, then idle lanes, and sends flits only after

@@ -808,15 +808,20 @@ Requests that meet
        restart hold whether or not ``rx_rst_n<p>`` is still asserted, and the
        port takes no flit until it has been trained again.
    * - Core reset while a link cycle is on the TX lanes
-     - The reset stops ``tx_clk`` at the first falling edge of ``core_clk``
-       after it is asserted and sets the lanes to 0 at the first rising edge.
-       Asserted before the ``tx_clk`` rising edge of a link cycle, it
-       suppresses that edge, and the FPGA sees no part of the link cycle.
-       Asserted within the half core cycle after that rising edge, it cuts the
-       link cycle. The last ``tx_clk`` edge, a falling one, then
-       samples 0 on every lane, so the FPGA receives the valid bit and upper
-       half of a flit with a lower half and credit bit of 0. Asserted later,
-       it lets the link cycle complete.
+     - The FPGA receives each link cycle whole or not at all. A link cycle
+       starts at the rising edge of ``core_clk`` that launches its upper
+       half, and ``tx_clk`` rises half a core cycle later. Asserted before
+       that ``tx_clk`` rising edge, the reset suppresses it, and the FPGA
+       sees no edge of the link cycle. Asserted after it, the reset lets the
+       link cycle complete: the lower half and credit bit are launched at
+       the next rising edge of ``core_clk``, and ``tx_clk`` falls at the
+       falling edge after that. The lanes are 0 from the next edge that
+       would start a link cycle. A flit completed in this way is delivered,
+       although the reset discards every flit behind it. The last ``tx_clk``
+       edge comes at most 1.5 core cycles after ``core_rst_n`` is asserted.
+       Release 1.0 cut the link cycle when the reset came within the half
+       core cycle after the rising edge, and the TX reset ECO of release 1.1
+       removed that case.
    * - Flit with a domain not below ``NUM_DOMAINS``
      - Dropped at the top's input. The source port's ``FLIT_ERROR`` bit is set and
        the credit is returned.

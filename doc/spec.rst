@@ -201,6 +201,25 @@ cycles it releases the RX FIFO write side, through a synchronizer into
 cycles after the release, when the release has passed the synchronizer. A flit
 sent on the restarted clock therefore always meets a running FIFO.
 
+A core reset never cuts a link cycle. The launch registers take the core reset
+only at an edge that would start a link cycle, that is while the half-select
+calls for the upper half (``launch_reset_n`` in ``tx_gearbox``). ``u_tx_clk_out``
+takes it at the first falling edge of ``core_clk``. A reset that arrives
+between the launch of an upper half and the ``tx_clk`` rising edge half a core
+cycle later holds ``tx_clk`` at 0, so the FPGA sees no edge of that link cycle,
+and the lower half is launched onto lanes that no edge samples. A reset that
+arrives after the rising edge leaves the lower half and credit bit to be
+launched at the next rising edge of ``core_clk``, and the falling edge of
+``tx_clk`` comes as usual. The lanes are 0 from the next edge that would start
+a link cycle. So the last ``tx_clk`` edge comes at most one core cycle after the
+reset reaches the launch registers through the synchronizer's clear. That way
+takes at most 0.35 ns at SS in the ECO'd layout (``runs/eco-tx-reset.rst``), so
+the last edge comes within 1.5 core cycles of the assertion of ``core_rst_n``. This is the TX reset
+ECO of release 1.1 (``eco/tx_reset``). The release 1.0 RTL, which the checkout
+keeps, resets the launch registers at the first rising edge in reset and cuts
+a link cycle when the reset arrives within the half core cycle after its
+``tx_clk`` rising edge.
+
 The FPGA must stop sending and flush within 8 + 32 = 40 link cycles of the last
 ``tx_clk`` edge. The divider's run register is cleared at the first rising edge
 of ``core_clk`` in reset, so ``tx_clk`` stops at the falling edge that follows.

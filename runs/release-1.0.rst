@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is the layout that ``make -k signoff`` built at commit 30f94ac
-(run release-1.0). The release commit, tagged ``v1.0``, differs from 30f94ac
+(run release-1.0). The release commit, b44d15c, differs from 30f94ac
 only in ``README.md``, ``doc/``, ``runs/`` and the reason text of the one row
 in ``signoff/pending``. No RTL, constraint, flow script, setting or limit
 changed between them, so ``make`` builds the same databases from either.

@@ -21,6 +21,28 @@ link_bridge,setup_slack_ns,0.002214
 link_bridge,synth_cells,54777
 link_bridge,timed_endpoints,36233
 link_bridge,wire_length_um,350637
+link_bridge_tx_reset,bench_cycles,9223
+link_bridge_tx_reset,bench_flit_interval_cycles,2
+link_bridge_tx_reset,bench_idle_end_ns,8858.5
+link_bridge_tx_reset,bench_idle_pending_flits,66
+link_bridge_tx_reset,bench_idle_start_ns,6858.5
+link_bridge_tx_reset,bench_load_end_ns,6325.5
+link_bridge_tx_reset,bench_load_start_ns,1725.5
+link_bridge_tx_reset,bench_rx_to_buffer_cycles,13
+link_bridge_tx_reset,bench_stream_interval_cycles,2
+link_bridge_tx_reset,cell_area_um2,7169.95
+link_bridge_tx_reset,core_area_um2,31839.2
+link_bridge_tx_reset,die_area_um2,32614.9
+link_bridge_tx_reset,excepted_endpoints,1308
+link_bridge_tx_reset,exceptions,20
+link_bridge_tx_reset,hold_slack_ns,0.001346
+link_bridge_tx_reset,max_delays_ns,11
+link_bridge_tx_reset,period_ns,1
+link_bridge_tx_reset,power_mw,106.869
+link_bridge_tx_reset,setup_slack_ns,0.001812
+link_bridge_tx_reset,synth_cells,54777
+link_bridge_tx_reset,timed_endpoints,36233
+link_bridge_tx_reset,wire_length_um,350637
 link_port,bench_cycles,9223
 link_port,bench_flit_interval_cycles,2
 link_port,bench_idle_end_ns,8858.5
@@ -43,3 +65,25 @@ link_port,setup_slack_ns,0
 link_port,synth_cells,12512
 link_port,timed_endpoints,13138
 link_port,wire_length_um,57111.6
+link_port_tx_reset,bench_cycles,9223
+link_port_tx_reset,bench_flit_interval_cycles,2
+link_port_tx_reset,bench_idle_end_ns,8858.5
+link_port_tx_reset,bench_idle_pending_flits,66
+link_port_tx_reset,bench_idle_start_ns,6858.5
+link_port_tx_reset,bench_load_end_ns,6325.5
+link_port_tx_reset,bench_load_start_ns,1725.5
+link_port_tx_reset,bench_rx_to_buffer_cycles,13
+link_port_tx_reset,bench_stream_interval_cycles,2
+link_port_tx_reset,cell_area_um2,1948.47
+link_port_tx_reset,core_area_um2,3279.92
+link_port_tx_reset,die_area_um2,3548.19
+link_port_tx_reset,excepted_endpoints,338
+link_port_tx_reset,exceptions,23
+link_port_tx_reset,hold_slack_ns,0.00296
+link_port_tx_reset,max_delays_ns,11
+link_port_tx_reset,period_ns,1
+link_port_tx_reset,power_mw,5.43727
+link_port_tx_reset,setup_slack_ns,0
+link_port_tx_reset,synth_cells,12514
+link_port_tx_reset,timed_endpoints,13138
+link_port_tx_reset,wire_length_um,58056.3
