@@ -14,8 +14,8 @@ The outline of this release is 177.12 x 184.14 um for ``link_bridge`` and
 36 cells added and 33 removed in each, and the top's database unchanged.
 Measured figures below come from run release-1.0, the ``make -k signoff``
 build at commit 30f94ac (``runs/release-1.0.rst``, ``runs/signoff.csv``),
-unless another run is named. The ECO moves none of them by more than 0.6 ps
-or 0.1%, as its record shows. Figures that rest on the SRAM's typical-only
+unless another run is named. The ECO moves none of the timing figures by
+more than 0.7 ps and no power figure by more than 0.2%, as its record shows. Figures that rest on the SRAM's typical-only
 model are marked as estimates.
 
 Outline and placement
