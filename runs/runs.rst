@@ -350,6 +350,30 @@ Area is standard-cell area.
      - 0 (router); sign-off DRC and LVS pass
      - 55,424
      - 7,170
+   * - eco-tx-reset-1, TX reset ECO in the release-1.0 build (``eco-tx-reset.rst``)
+     - b66527e, top 129170a
+     - link_port_tx_reset and link_bridge_tx_reset
+     - ECO of the routed partition, views, GDS of both levels, sign-off of
+       each, every own script
+     - +1.8 (sign-off, top, TT, TX output)
+     - 0.0
+     - +1.35 ps SS, TX output (sign-off)
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - 12,744 a partition (36 added, 33 removed)
+     - 1,948.5 a partition
+   * - release-1.1, make -k signoff, clean checkout (``eco-tx-reset.rst``)
+     - 129170a
+     - link_port, link_bridge and their TX reset ECO
+     - release 1.0 again (byte for byte), then the ECO, sign-off of all four,
+       every own script on both layouts, hand-off views of the ECO
+     - +1.8 (sign-off, ECO top, TT, TX output)
+     - 0.0
+     - +1.35 ps SS, TX output (sign-off, ECO top)
+     - 0 (global route)
+     - 0 (router); sign-off DRC and LVS pass
+     - 12,744 a partition, 55,424 at the top
+     - 1,948.5 a partition
 
 Records:
 
@@ -370,6 +394,9 @@ Records:
 * ``release-1.0.rst``: run release-1.0, ``make -k signoff`` at commit
   30f94ac, whose build inputs the release commit shares, and ``signoff run
   --release`` at both levels.
+* ``eco-tx-reset.rst``: the TX reset ECO of release 1.1, its failing bench run
+  on the release 1.0 RTL, the ECO stage on the released partition database,
+  sign-off's ``[frozen]`` figures and the figures before and after.
 * ``partition-route.rst``: the partition's clock tree, routing and sign-off,
   the failures on the way and their fixes.
 * ``top-clock-tree.rst``: the top's first clock tree and the changes that took

@@ -12,14 +12,16 @@ release schedulers and an AHB-Lite register block.
 
 ![link_bridge routed at commit 30f94ac, M1 to M7, with the four partitions](runs/images/link_bridge_route.png)
 
+Release 1.1 is release 1.0 with the TX reset ECO in the four partitions, so
+that a core reset never cuts a TX link cycle (`runs/eco-tx-reset.rst`).
 Release 1.0 is the layout that `make -k signoff` built from a clean checkout
 at commit 30f94ac (run release-1.0, `runs/release-1.0.rst`), at the outlines
 that the specified utilization gives: 84.24 x 42.12 um for the partition and
-177.12 x 184.14 um for the top. The partition is signed off, `SIGNOFF PASS
-link_port`. The top, `link_bridge`, passes every sign-off check but one and
-is not signed off: `SIGNOFF OPEN link_bridge`, open only on the link ports'
-`tool:` row in `signoff/pending`. Every project script passes on the same
-layout.
+177.12 x 184.14 um for the top. In both releases the partition is signed off
+(`SIGNOFF PASS link_port`, `SIGNOFF PASS link_port_tx_reset`). The top passes
+every sign-off check but one and is not signed off: it is open only on the
+link ports' `tool:` row in `signoff/pending`. Every project script passes on
+both layouts.
 
 ## Targets and results
 
@@ -32,6 +34,11 @@ propagated clocks, 5% OCV, setup and hold at SS, TT and FF in both modes. At
 the top, sign-off times the partitions through their Liberty views, and
 `make flat-timing` reads both levels' netlists and parasitics. Figures that
 pass through the SRAMs rest on their typical-only model and are estimates.
+The TX reset ECO of release 1.1 takes the top's TX output slack to +1.8 ps of
+setup (TT) and +1.35 ps of hold (SS), and core_clk skew across the hierarchy
+to 97.6 ps (SS). It moves no other timing figure in the table by more than 0.7
+ps and no power figure by more than 0.2% (run eco-tx-reset-1,
+`runs/eco-tx-reset.rst`).
 
 | target | limit | link_port | link_bridge |
 | --- | --- | --- | --- |
@@ -60,14 +67,53 @@ pass through the SRAMs rest on their typical-only model and are estimates.
 | scan shift through every chain | pass | pass, 4 chains of 636 to 638 flops | pass, 8 chains of 2,087 to 2,093 flops through the partitions, routed netlists |
 | four-state reset simulation, RTL and synthesized netlist | no output unknown | - | pass, 16 of 16 outputs known |
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with the TX reset ECO in the partitions: a core
+reset now completes a TX link cycle whose `tx_clk` rising edge has passed and
+suppresses one whose edge has not come, so the FPGA never receives a cut flit
+(`doc/interface.rst`, Requests that meet; `doc/design_review.rst`, T2). The
+checkout keeps the release 1.0 RTL, bench and flow, and `make` still builds
+the release 1.0 databases. The ECO is a script on the released partition
+database (`eco/tx_reset/`, `flow/eco/`): the patched RTL is synthesized again,
+the cones of the 33 lane launch registers are copied in, the dead gates are
+removed, and the new cells are placed and routed incrementally. It adds 36
+cells and removes 33 in each partition, and reroutes 111 nets. The top's
+database does not change, and its GDS is streamed again with the ECO'd
+partition. `runs/eco-tx-reset.rst` holds the failing bench run on the release
+1.0 RTL and the figures before and after.
+
+Its figures come from run release-1.1, `make -k signoff` at commit 129170a
+from a clean checkout with 8 threads (3 hours 3 minutes, exit status 0). The
+run built release 1.0 again, byte for byte, then the ECO, whose databases and
+views are byte for byte those of run eco-tx-reset-1 in the release 1.0 build.
+Commits after 129170a change only documents and the comments of the ECO
+scripts, where one unused variable also went.
+
+| level | `signoff run --record` in the project's checkout |
+| --- | --- |
+| `link_port_tx_reset` | `SIGNOFF PASS link_port_tx_reset: 29 passed` (28 in the clean checkout of run release-1.1, where `lock` has nothing to compare): `[frozen]` keeps ports, pins, pin order, outline, placement and the clock tree, the goals on the change pass, and the fault that undoes the fix fails the bench |
+| `link_bridge_tx_reset` | `SIGNOFF OPEN link_bridge_tx_reset (not signed off): 29 passed; open: electrical` (28 passed in run release-1.1), the link ports' `tool:` row of release 1.0; `[frozen]` finds no change in the top |
+
+Signed off: the ECO'd partition, `link_port_tx_reset`. Not signed off: the
+top, which stays open on the one `tool:` row. Core_clk skew across the
+hierarchy is 97.6 ps at SS after the ECO (98.0 ps in release 1.0), and 75.4
+to 75.9 ps inside the partitions (75.8 to 76.3). The TX window at the top's
+pins narrowed to +1.35 ps of hold (SS) and +1.8 ps of setup (TT). The scan
+shift, four-state, flat timing, lane table, clock report and idle ratio
+(5.94%) pass on the ECO'd layout; the per-lane table and idle ratio of
+release 1.1 are `runs/lane_skew_tx_reset.txt` and `runs/idle_power_tx_reset.txt`.
+`make handoff` takes the partition's views and the top's GDS from the ECO's
+build folders, and the manifest marks them `eco`.
+
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from run release-1.0, `make
+Release 1.0 is commit b44d15c. Its figures come from run release-1.0, `make
 -k signoff` at commit 30f94ac from a clean checkout with 8 threads (2 hours
-16 minutes, `runs/release-1.0.rst`). The tagged commit differs from 30f94ac
+16 minutes, `runs/release-1.0.rst`). The release commit differs from 30f94ac
 only in this file, `doc/`, `runs/` and the reason text of the row in
 `signoff/pending`, so it builds the same databases. A second clean
-`make -k signoff` at commit de312e0, which has the tagged commit's build
+`make -k signoff` at commit de312e0, which has the release commit's build
 and sign-off inputs, gave the same verdicts and byte-identical databases.
 
 | level | `signoff run --record` | `signoff run --release` |
@@ -81,7 +127,7 @@ check stays open on one row of `signoff/pending`:
 
 | pending row | figure | reason |
 | --- | --- | --- |
-| `link_bridge:electrical:port_buffers` | 272 ports meet a partition pin with no top-level buffer | `tool:` sign-off takes a hardened partition's pin for logic. Each of the 272 link, forwarded-clock and RX-reset ports is wired from the die edge to the partition pin 1.08 um below it, and each has its own port buffer inside the partition at that edge, which the partition's sign-off finds. The partition's sign-off and the top's LVS stand in. |
+| `link_bridge*:electrical:port_buffers` | 272 ports meet a partition pin with no top-level buffer | `tool:` sign-off takes a hardened partition's pin for logic. Each of the 272 link, forwarded-clock and RX-reset ports is wired from the die edge to the partition pin 1.08 um below it, and each has its own port buffer inside the partition at that edge, which the partition's sign-off finds. The partition's sign-off and the top's LVS stand in. |
 
 `make -k signoff` also writes the hand-off views. `make handoff` gathers
 them from the routed databases into `build/handoff/<level>/`, with
@@ -155,9 +201,14 @@ Closed at this commit:
   coverage 100% at both levels, in CI.
 - The RTL is frozen (`runs/rtl-freeze.rst`), with two changes since, each
   with its report.
+- Release 1.1: the TX reset ECO on the released partition database, a
+  scripted stage that `make -k signoff` runs after release 1.0, signed off
+  at the partition (`SIGNOFF PASS link_port_tx_reset`, with `[frozen]`, goals
+  on the size of the change and the undone fix as a fault), with the top's
+  database unchanged (`runs/eco-tx-reset.rst`).
 
 Open:
-- `link_bridge` is not signed off. The link ports' `tool:` row stays open:
+- `link_bridge` and `link_bridge_tx_reset` are not signed off. The link ports' `tool:` row stays open:
   the 272 link, forwarded-clock and RX-reset ports meet a partition pin with
   no top-level buffer, and each has its own buffer inside the partition at
   that edge. Sign-off takes the partition pin for logic, and signoff 1.6d
@@ -165,9 +216,10 @@ Open:
   The partition's sign-off and the top's LVS stand in for it.
 - Narrow margins: core_clk skew 98.0 ps across the hierarchy (limit 100)
   and 76 ps inside each partition (limit 80), where the 525486d layout had
-  60.9 and 57 ps; the TX window through the partitions' views holds +1.4 ps
-  of hold and +2.2 ps of setup at the ports, which the ECO stage's flavour
-  trims set on each build.
+  60.9 and 57 ps (97.6 and 75.9 ps after the TX reset ECO); the TX window
+  through the partitions' views holds +1.4 ps of hold and +2.2 ps of setup
+  at the ports (+1.35 and +1.8 ps after the ECO), which the ECO stage's
+  flavour trims set on each build.
 - The top's band leaves its corners empty at placement
   (`runs/images/link_bridge_place.png`): the placer packs at a density of
   0.65 over a 52% average. A density nearer the average, as the partition
@@ -179,8 +231,9 @@ Open:
   to 0 changes only the link cycle of the TX training pattern that carries
   the marker, a phase that the interface leaves free because the FPGA's
   receiver finds it.
-- A core reset cuts the TX link cycle in flight; the FPGA must discard that
-  flit (`doc/design_review.rst`, T2).
+- Release 1.0 keeps the TX reset fault of design review row T2, which release
+  1.1 mends by its ECO: a core reset in the half core cycle after a `tx_clk`
+  rising edge cuts the link cycle there.
 - Builds repeat only at the same thread count; run release-1.0 used 8.
 - The partition and the top are off their planned sizes (20,000 and
   16,000): the partition places 12,741 cells and the top 55,424 (106,388 in
@@ -208,7 +261,8 @@ also needs the Debian package `rumur`.
 | `make` | both levels through placement, databases under `build/<level>/` |
 | `make <level>-<stage>` | one stage and those before it: synth, scan, floorplan, pdn, global_place, place, cts, route, final (with the flavour-swap ECO ahead of it), gds |
 | `make link_port-views`, `make link_bridge-views` | a routed level's abstract LEF and one Liberty per corner, each written in a session of its own |
-| `make -k signoff` | every level from the committed files to GDS, `signoff run --record` at both levels, then the scan shift simulation of both levels, the four-state simulation, the measurement scripts, the idle power ratio and the hand-off views |
+| `make -k signoff` | every level from the committed files to GDS, `signoff run --record` at both levels, then the scan shift simulation of both levels, the four-state simulation, the measurement scripts and the idle power ratio; then the same for the TX reset ECO (`make signoff-tx_reset`), and the hand-off views |
+| `make eco-tx_reset` | the TX reset ECO: the patched RTL synthesized, the ECO stage on the released partition database, the partition's views and GDS, and the top's GDS with the ECO'd partition (`eco/tx_reset/eco.mk`) |
 | `make scan-sim LEVEL=<level>` | flushes a pattern through every scan chain of the routed netlist |
 | `make four-state` | Icarus simulation of the RTL and the synthesized netlist from an all-X start: no output unknown after reset |
 | `make flat-timing`, `make lane-skew`, `make clock-report`, `make layout-figures` | flat timing across the hierarchy, the per-lane skew table, clock insertion and skew, utilization, channels, SLVT share and routing layers |
@@ -220,7 +274,8 @@ also needs the Debian package `rumur`.
 | `make check` | the test command: bench, mutants, coverage, the partition flow checks, the early sign-off of both levels and the scan plan |
 
 The repository holds `rtl/` (common wrappers, `port/`, `top/`, the SRAM model),
-`tb/`, `model/`, `constraints/`, `flow/` (the Tcl flow library, the stages, and
-per-level setup, floorplan and clock files), `scripts/`, `designs/`,
+`tb/`, `model/`, `constraints/`, `flow/` (the Tcl flow library, the stages,
+per-level setup, floorplan and clock files, and the functional ECO in
+`flow/eco/`), `eco/` (each ECO's patches and make rules), `scripts/`, `designs/`,
 `signoff/`, `doc/` (specification, interface, integration notes, design
 review), `tests/cases/` and `runs/`.
