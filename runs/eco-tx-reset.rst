@@ -105,15 +105,15 @@ and the half-select register's output. ``repair_design`` buffered its 33 loads
 along the link edge with a ``BUFx16f`` and a ``BUFx12f``. The 33 old ``AND2x4``
 gates (``u_tx_lane[*]/_3_``) went, and no other gate became dead, since the
 ``core_reset_n`` buffers that fed them drive other registers too. The stage
-took 112 s at 8 threads, and the whole ECO of the partition, from synthesis to
-its three views, under 4 minutes.
+took 112 s at 8 threads in run eco-tx-reset-1, and the whole ECO of the
+partition, from synthesis to its three views, under 4 minutes.
 
 Sign-off's ``[frozen]`` table in ``signoff/link_port_tx_reset.toml`` keeps
 ports, pins, pin order, outline, placement and the clock tree from the released
 database, with the 33 removed gates as its only exception. ``make`` streams the
 released top with the ECO'd partition, and ``signoff/link_bridge_tx_reset.toml``
-holds every kind of ``[frozen]`` item, wiring on M1 to M7 included, on a copy
-of the released top database.
+holds every kind of ``[frozen]`` item, wiring on M1 to M7 included, on the
+released top database, with the released top's DEF as the start.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +164,12 @@ since their inputs had not changed.
    * - ``signoff run signoff/link_port_tx_reset.toml --record``
      - ``SIGNOFF PASS link_port_tx_reset: 29 passed``. ``frozen``, the four
        goals and the fault ``eco/tx_reset/undo_fix.patch`` pass: with the
-       fix undone, ``reset_traffic`` fails with the same 8 checks. Equivalence
-       with the patched netlist, 2,557 of 2,557 registers; RTL against the
-       patched RTL; 30 of 30 mutants caught, 20 of 20 on control; hold +2.96
-       ps (FF), setup met; IR drop 0.18%.
+       fix undone, ``reset_traffic`` fails with the same 8 checks. Every
+       bench run, ``reset_traffic`` with the sweep included, passes on the
+       patched RTL and, in ``gatesim``, on the resynthesized and the ECO'd
+       netlists. Equivalence with the resynthesized netlist, 2,557 of 2,557
+       registers; RTL against the patched RTL; 30 of 30 mutants caught, 20
+       of 20 on control; hold +2.96 ps (FF), setup met; IR drop 0.18%.
    * - ``signoff run signoff/link_bridge_tx_reset.toml --record``
      - ``SIGNOFF OPEN link_bridge_tx_reset (not signed off): 29 passed; open:
        electrical``, the link ports' ``tool:`` row alone, as for release 1.0.
@@ -208,9 +210,10 @@ Run release-1.1
 on 2026-12-22 and ended at 03:51 UTC, 3 hours 3 minutes in all, with exit
 status 0. It built and judged release 1.0 first, which took until 02:53 with
 its scripts. The checkout's sign-off of the ECO's top and a CI dry run shared
-the machine with it in its first 40 minutes. The ECO took the last 58 minutes: 4 for the
-partition's ECO and views, 7 for its sign-off, 13 for the top's, 31 for the
-scripts on the ECO'd layout, and 3 for the top's views and the hand-off.
+the machine with it in its first 40 minutes. The ECO took the last 58
+minutes: 4 for the partition's ECO and views, 7 for its sign-off, 13 for the
+top's, 31 for the scripts on the ECO'd layout, and 3 for the top's views and
+the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +254,9 @@ Before and after
 ----------------
 
 Release 1.0 is run release-1.0 (commit 30f94ac); the ECO is run
-eco-tx-reset-1, whose figures run release-1.1 gave again. Slack at the TX pins is sign-off's, at each level, in the
-functional mode; the other figures come from the project's scripts.
+eco-tx-reset-1, whose figures run release-1.1 gave again. Slack at the TX
+pins is sign-off's, at each level, in the functional mode; the other figures
+come from the project's scripts.
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +310,9 @@ functional mode; the other figures come from the project's scripts.
 The reset reaches the launch registers 0.34 ns after the ``core_rst_n`` pin at
 SS in the ECO'd partition (STA with the clear arcs of the reset synchronizer
 enabled: 0.135 ns to its output, then the ``OR2x2``, a buffer and the
-``AND2x4``), and ``u_tx_clk_out`` 0.23 ns after it. The bound of 1.5 core
-cycles in the interface specification is one core cycle after that arrival.
+``AND2x4``), and ``u_tx_clk_out`` 0.23 ns after it. The last ``tx_clk`` edge
+therefore comes at most 1.34 ns after the assertion, within the 1.5 core
+cycles of the interface specification.
 
 Not checked
 -----------
@@ -320,3 +325,9 @@ credit to the FPGA model, and the FPGA sets 16 credits when the link restarts
 anyway, so the sweep shows only the credit bits of link cycles that carry a
 flit. The lanes after the last edge are checked only loosely, by the existing
 check about 6 ns after ``tx_clk`` stops.
+
+The top's Liberty views in the hand-off were written from its released
+database with the release 1.0 partition views, and were not written again with
+the ECO's, whose TX arcs moved by up to 0.7 ps. The reset's arrival above
+comes from one STA run with the synchronizer's clear arcs enabled, which no
+make target repeats.

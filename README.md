@@ -234,7 +234,11 @@ Open:
 - Release 1.0 keeps the TX reset fault of design review row T2, which release
   1.1 mends by its ECO: a core reset in the half core cycle after a `tx_clk`
   rising edge cuts the link cycle there.
-- Builds repeat only at the same thread count; run release-1.0 used 8.
+- The top's Liberty views in the release 1.1 hand-off are those written from
+  its released database with the release 1.0 partition views; the ECO moved
+  the partition's TX arcs by up to 0.7 ps, and they were not written again.
+- Builds repeat only at the same thread count; runs release-1.0 and
+  release-1.1 used 8.
 - The partition and the top are off their planned sizes (20,000 and
   16,000): the partition places 12,741 cells and the top 55,424 (106,388 in
   all). The top's synthesized netlist stays inside 1.5 times its limits
