@@ -679,7 +679,9 @@ cycles. All three resets are asserted together at power-up.
      - Effect of this reset alone
    * - ``core_rst_n``
      - Discards every flit in the RX FIFOs, the partition output registers, the
-       top's input queues, the release buffers and the TX queues and gearboxes.
+       top's input queues, the release buffers and the TX queues and gearboxes,
+       but for a flit whose link cycle has passed its ``tx_clk`` rising edge,
+       which completes (requests that meet).
        Returns every ``V[x]`` and ``A[x]`` to 0 and every register to its reset
        value, so ``N[x]`` is 0 and ``M[x]`` is 1. Clears
        ``st_rx_error`` and owed credits and returns the top's TX queue credits to
