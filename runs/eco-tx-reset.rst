@@ -192,6 +192,10 @@ since their inputs had not changed.
    * - ``make idle-power-tx_reset``
      - pass, 5.94% (2.540 of 42.757 mW)
 
+``signoff run signoff/link_port_tx_reset.toml --release``, into a folder of
+its own, gave ``SIGNOFF PASS link_port_tx_reset: 30 passed`` at commit
+8972581, whose sign-off inputs are those of 129170a.
+
 The first top run, at b66527e, failed two checks on its configuration.
 ``frozen`` refused a start that is the final layout itself, and ``electrical``
 found the link ports' ``tool:`` row keyed to the name ``link_bridge`` alone.

@@ -92,7 +92,7 @@ scripts, where one unused variable also went.
 
 | level | `signoff run --record` in the project's checkout |
 | --- | --- |
-| `link_port_tx_reset` | `SIGNOFF PASS link_port_tx_reset: 29 passed` (28 in the clean checkout of run release-1.1, where `lock` has nothing to compare): `[frozen]` keeps ports, pins, pin order, outline, placement and the clock tree, the goals on the change pass, and the fault that undoes the fix fails the bench |
+| `link_port_tx_reset` | `SIGNOFF PASS link_port_tx_reset: 29 passed` (28 in the clean checkout of run release-1.1, where `lock` has nothing to compare; `--release`: `SIGNOFF PASS link_port_tx_reset: 30 passed`): `[frozen]` keeps ports, pins, pin order, outline, placement and the clock tree, the goals on the change pass, and the fault that undoes the fix fails the bench |
 | `link_bridge_tx_reset` | `SIGNOFF OPEN link_bridge_tx_reset (not signed off): 29 passed; open: electrical` (28 passed in run release-1.1), the link ports' `tool:` row of release 1.0; `[frozen]` finds no change in the top |
 
 Signed off: the ECO'd partition, `link_port_tx_reset`. Not signed off: the
