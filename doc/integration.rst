@@ -15,8 +15,8 @@ The outline of this release is 177.12 x 184.14 um for ``link_bridge`` and
 Measured figures below come from run release-1.0, the ``make -k signoff``
 build at commit 30f94ac (``runs/release-1.0.rst``, ``runs/signoff.csv``),
 unless another run is named. The ECO moves none of the timing figures by
-more than 0.7 ps and no power figure by more than 0.2%, as its record shows. Figures that rest on the SRAM's typical-only
-model are marked as estimates.
+more than 0.7 ps and no power figure by more than 0.2%, as its record shows.
+Figures that rest on the SRAM's typical-only model are marked as estimates.
 
 Outline and placement
 ---------------------

@@ -214,8 +214,8 @@ launched at the next rising edge of ``core_clk``, and the falling edge of
 a link cycle. So the last ``tx_clk`` edge comes at most one core cycle after the
 reset reaches the launch registers through the synchronizer's clear. That way
 takes at most 0.35 ns at SS in the ECO'd layout (``runs/eco-tx-reset.rst``), so
-the last edge comes within 1.5 core cycles of the assertion of ``core_rst_n``. This is the TX reset
-ECO of release 1.1 (``eco/tx_reset``). The release 1.0 RTL, which the checkout
+the last edge comes within 1.5 core cycles of the assertion of ``core_rst_n``.
+This is the TX reset ECO of release 1.1 (``eco/tx_reset``). The release 1.0 RTL, which the checkout
 keeps, resets the launch registers at the first rising edge in reset and cuts
 a link cycle when the reset arrives within the half core cycle after its
 ``tx_clk`` rising edge.
