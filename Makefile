@@ -368,10 +368,10 @@ idle-power:
 	  IDLE_POWER_BUILD_link_port=$(IDLE_POWER_BUILD_link_port) tclsh scripts/idle_power.tcl
 
 # every level from the committed files to GDS, sign-off of each level with its figures recorded, then the
-# project's own checks on the routed views; then the same for the TX reset ECO (eco/tx_reset/eco.mk), and the
-# hand-off views from the ECO'd databases. Run it with make -k so that one failure doesn't hide the others.
+# project's own checks on the routed views, and the hand-off views. Run it with make -k so that one failure doesn't
+# hide the others.
 .PHONY: signoff signoff-link_port signoff-link_bridge signoff-scan
-signoff: signoff-link_port signoff-link_bridge signoff-scan four-state measure idle-power signoff-tx_reset handoff
+signoff: signoff-link_port signoff-link_bridge signoff-scan four-state measure idle-power handoff
 
 signoff-link_port: build/link_port/final.gds build/link_port/link_port.lef
 	signoff run signoff/link_port.toml --record
@@ -384,4 +384,3 @@ signoff-scan: build/link_port/final.odb build/link_bridge/final.odb
 	$(MAKE) scan-sim LEVEL=link_bridge
 
 include handoff.mk
-include eco/tx_reset/eco.mk

@@ -4,9 +4,9 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_BUILD_DIR ?=
 HANDOFF_LEVELS := link_port link_bridge
 
-# Release 1.1 hands off the TX reset ECO: the partition's views come from its ECO'd database, and the top's GDS is
-# the released top streamed with that partition. The top's database is the released one, so its other views are too.
-HANDOFF_ECO := tx_reset
+# an ECO's hand-off takes the partition's views from build/link_port_<eco>/ and the top's GDS from
+# build/link_bridge_<eco>/; the top's other views stay those of its released database
+HANDOFF_ECO ?=
 handoff_folder = $(if $(HANDOFF_ECO),$(1)/$(2)_$(HANDOFF_ECO),$(1)/$(2))
 handoff_port = $(call handoff_folder,$(1),link_port)
 handoff_top_gds = $(call handoff_folder,$(1),link_bridge)/final.gds

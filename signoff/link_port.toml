@@ -102,3 +102,9 @@ to_ns = "load_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the flow puts where a scan chain changes clock root; each closes on the capturing flop's edge in the shift mode, and its scan input is deselected in the functional mode"
+
+# a core reset in each phase of a link cycle, in the reset_traffic run, catches the lane launch registers taking
+# the reset at every edge again
+[[fault]]
+patch = "tests/cases/faults/tx_launch_reset.patch"
+fails = "bench"

@@ -260,9 +260,31 @@ module fpga_link #(
     end
   endfunction
 
+  // after a core reset is asserted, tx_clk may only finish the link cycle whose rising edge came before it
+  function automatic void edge_in_core_reset(bit rising);
+    real since;
+    if (core_reset_time < 0.0 || core_release_time > core_reset_time) begin
+      return;
+    end
+    since = $realtime - core_reset_time;
+    if (since < 0.001) begin
+      return;
+    end
+    if (since > tx_stop_worst) begin
+      tx_stop_worst = since;
+    end
+    if (rising) begin
+      fail($sformatf("tx_clk%0d rose %0.3f ns after core reset was asserted", PORT, since));
+    end
+    if (since > 1.5 * core_period + 0.001) begin
+      fail($sformatf("tx_clk%0d edge %0.3f ns after core reset was asserted, later than 1.5 core cycles", PORT, since));
+    end
+  endfunction
+
   // the first edge after a stop ends the link reset; edges before the first core reset release
   // come from registers that the reset has not reached yet
   always @(posedge tx_clk) begin
+    edge_in_core_reset(1'b1);
     if (!fpga_link_up[PORT] && core_release_time >= 0.0) begin
       fpga_link_up[PORT] = 1'b1;
       fpga_restart_time[PORT] = $realtime;
@@ -277,11 +299,14 @@ module fpga_link #(
     tx_valid = tx_frame;
     tx_rise_time = $realtime;
     last_tx_edge = $realtime;
+    tx_last_rise[PORT] = $realtime;
+    tx_last_valid[PORT] = tx_frame;
   end
 
   // every TX lane transition lies within 70 ps of the middle between two tx_clk edges
   always @(tx_data or tx_frame) begin
     real since_edge;
+    tx_frame_level[PORT] = tx_frame;
     since_edge = $realtime - last_tx_edge;
     if (fpga_link_up[PORT] && !core_reset_window[PORT] && (since_edge < core_period / 2.0 - 0.07 || since_edge > core_period / 2.0 + 0.07)) begin
       fail($sformatf("TX lanes of port %0d changed %0.3f ns after a tx_clk edge", PORT, since_edge));
@@ -289,7 +314,9 @@ module fpga_link #(
   end
 
   always @(negedge tx_clk) begin
+    edge_in_core_reset(1'b0);
     last_tx_edge = $realtime;
+    tx_last_fall[PORT] = $realtime;
     if (fpga_link_up[PORT]) begin
       receive_link_cycle(tx_high, tx_valid, tx_data, tx_frame);
     end

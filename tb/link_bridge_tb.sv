@@ -53,7 +53,14 @@ module link_bridge_tb;
     run_tick <= bench_if.run_tick;
     run_halt <= bench_if.run_halt;
     rx_rst_n <= bench_if.rx_rst_n;
+  end
+
+  // a core reset may be placed between the edges, core_reset_delay after this falling edge
+  always @(negedge core_clk) begin
     if (core_rst_n && !bench_if.core_rst_n) begin
+      if (core_reset_delay > 0.0) begin
+        #(core_reset_delay);
+      end
       core_reset_time = $realtime;
     end
     if (!core_rst_n && bench_if.core_rst_n) begin

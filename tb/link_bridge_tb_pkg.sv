@@ -98,7 +98,15 @@ package link_bridge_tb_pkg;
   bit core_reset_window [PORTS] = '{1'b1, 1'b1, 1'b1, 1'b1};
   real core_release_time = -1.0;
   real core_reset_time = -1.0;
+  real core_reset_delay = 0.0;
   bit rx_drop_expected [PORTS];
+
+  // tx_clk edges and frame lane as each FPGA last saw them
+  real tx_last_rise [PORTS];
+  bit tx_last_valid [PORTS];
+  real tx_last_fall [PORTS];
+  bit tx_frame_level [PORTS];
+  real tx_stop_worst = 0.0;
 
   // throughput window, at the pins
   real measure_start = -1.0;

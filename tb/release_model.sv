@@ -307,6 +307,18 @@ package release_model;
     id = int'(flit[46:27]);
     received_total++;
     tx_history[port].push_back(t_out);
+    // the index spans both halves, so a flit with a wrong lower half is found by its upper half
+    if (id >= flits.size() || flit != flits[id].flit) begin
+      for (int low = 0; low < 32; low++) begin
+        int sent;
+        sent = {id[19:5], 5'(low)};
+        if (sent < flits.size() && flits[sent].state != FLIT_QUEUED && flits[sent].flit[63:32] == flit[63:32]) begin
+          fail($sformatf("TX port %0d: flit %0d arrived with lower half %08h instead of %08h",
+                         port, sent, flit[31:0], flits[sent].flit[31:0]));
+          return;
+        end
+      end
+    end
     if (id >= flits.size()) begin
       fail($sformatf("TX port %0d: unknown flit %016h", port, flit));
       return;

@@ -77,6 +77,7 @@ module link_port (
   logic        queue_busy;
   logic        gearbox_busy;
   logic        tx_div;
+  logic        launch_reset_n;
   logic [32:0] launch_data;
   logic [32:0] tx_lane;
 
@@ -284,6 +285,7 @@ module link_port (
     .credit_add     (fifo_read),
     .pop            (pop),
     .busy           (gearbox_busy),
+    .launch_reset_n (launch_reset_n),
     .launch_data    (launch_data)
   );
 
@@ -295,7 +297,7 @@ module link_port (
 
   lane_launch u_tx_lane [32:0] (
     .clock       (core_root),
-    .reset_n     (core_reset_n),
+    .reset_n     (launch_reset_n),
     .launch_data (launch_data),
     .lane_out    (tx_lane)
   );

@@ -11,6 +11,7 @@ module tx_gearbox (
   input  logic        credit_add,
   output logic        pop,
   output logic        busy,
+  output logic        launch_reset_n,
   output logic [32:0] launch_data
 );
 
@@ -94,6 +95,11 @@ module tx_gearbox (
     end
     launch_data[32] = link_run && (marker || (high_half_q ? flit_valid_q : credit_q));
   end
+
+  // the lane launch registers take the core reset only at an edge that would start a link cycle: a link cycle
+  // whose upper half is on the lanes ends with its true lower half and credit bit, because its tx_clk rising
+  // edge may already have passed when the reset arrives
+  assign launch_reset_n = reset_n || !high_half_q;
 
   assign busy = flit_valid_q || credit_q || credit_add_q || (owed_q != 5'd0) || training_q;
 

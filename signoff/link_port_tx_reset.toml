@@ -1,130 +1,0 @@
-include = "signoff/link_port.limits.toml"
-design = "designs/link_port_tx_reset.json"
-
-# release 1.1: the TX reset ECO on the released routed partition (eco/tx_reset); files.synth is the patched RTL
-# synthesized again, whose cones of the changed registers the ECO stage copied into the database
-[files]
-synth = "build/link_port_tx_reset/1_synth.v"
-odb = "build/link_port_tx_reset/final.odb"
-gds = "build/link_port_tx_reset/final.gds"
-
-[frozen]
-start = "build/link_port/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_tx_lane*/_3_"]
-reason = "the ECO removes the 33 AND gates that fed the lane launch registers' data pins with the core reset; new gates from the patched RTL, named eco_tx_reset_*, take their places"
-
-# size of the change: 33 new lane gates, the reset gate and its buffers; the old lane gates; the nets of those gates
-[[goal]]
-figure = "cells_added"
-max = 40
-
-[[goal]]
-figure = "cells_removed"
-max = 40
-
-[[goal]]
-figure = "nets_rerouted"
-max = 150
-
-# a core reset in each phase of a link cycle, in the reset_traffic run, catches the fix undone
-[[fault]]
-patch = "eco/tx_reset/undo_fix.patch"
-fails = "bench"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/link_port.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/link_port.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps flops for scan flops and stitches the chains after synthesis; the RTL ties scan_out low and leaves scan_in unread"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "core reset, asserted asynchronously and released through u_core_reset_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["rx_rst_n"]
-modes = ["func"]
-reason = "rx reset, asserted asynchronously and released through u_rx_reset_sync on rx_clk and u_rx_reset_core_sync on core_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "rx_rst_n"]
-modes = ["shift"]
-reason = "resets stay released while the chains shift; the reset synchronizers, clocked by scan_clk in this mode, are loaded and unloaded like any other register"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_fifo.write_gray_q*"]
-to = ["u_rx_fifo.u_write_pointer_sync.stage1_q[*]_reg"]
-reason = "Gray-coded RX FIFO write pointer, one bit changes per write"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_fifo.read_gray_q*"]
-to = ["u_rx_fifo.u_read_pointer_sync.stage1_q[*]_reg"]
-gated_by = ["u_rx_control.u_link_receive_sync.s*"]
-reason = "Gray-coded RX FIFO read pointer, one bit changes per read. The link restart hold clears this synchronizer with the write side"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_training.locked*", "u_rx_write_control.error*"]
-to = ["u_link_status.u_locked_sync.stage1_q_reg", "u_link_status.u_error_sync.stage1_q[*]_reg"]
-reason = "locked flag and sticky error flags, levels that change at most once per training or reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_control.rx_train*", "u_core_control.link_receive*"]
-to = ["u_rx_control.u_train_sync.stage1_q_reg", "u_rx_control.u_link_receive_sync.stage1_q_reg"]
-reason = "RX training mode and the link restart hold, levels held for many cycles"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_rx_fifo.entry_q[*]_reg"]
-to = ["u_rx_output.up_flit*"]
-reason = "FIFO words, read only after the synchronized write pointer covers them"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_rx_training.lane_offset*"]
-to = ["u_link_status.st_lane_offset*"]
-reason = "lane offsets, static while locked and loaded only after the locked flag has passed its synchronizer"
-
-# core-side budgets, derived in doc/spec.rst from the top's input registers and output flops
-[[timing.port]]
-name = ["up_ready", "dn_valid", "dn_flit", "core_run", "cfg_rx_train", "cfg_tx_train", "scan_in"]
-modes = ["func"]
-input_ns = [0.025, 0.3]
-
-[[timing.port]]
-name = ["up_valid", "up_flit", "dn_credit", "st_rx_locked", "st_rx_error", "st_lane_offset", "scan_out"]
-modes = ["func"]
-output_ns = [0.0, 0.2]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-# full-load window of the workload run; its halted idle window (idle_start_ns to idle_end_ns) gives the idle ratio
-[power]
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that the flow puts where a scan chain changes clock root; each closes on the capturing flop's edge in the shift mode, and its scan input is deselected in the functional mode"
