@@ -9,7 +9,8 @@ module fpga_link #(
   input  logic        rx_rst_n,
   input  logic        tx_clk,
   input  logic [31:0] tx_data,
-  input  logic        tx_frame
+  input  logic        tx_frame,
+  input  logic        core_rst_n
 );
 
   import link_bridge_tb_pkg::*;
@@ -32,6 +33,9 @@ module fpga_link #(
   real last_tx_edge = -100.0;
   int tx_cycle = 0;
   int last_marker = -1;
+  real lane_change_time = -100.0;
+  bit lanes_parked = 1'b0;
+  real parked_change_time = -1.0;
 
   function automatic bit head_wanted(real now);
     int id;
@@ -285,6 +289,12 @@ module fpga_link #(
   // come from registers that the reset has not reached yet
   always @(posedge tx_clk) begin
     edge_in_core_reset(1'b1);
+    if (lanes_parked) begin
+      lanes_parked = 1'b0;
+      if (parked_change_time >= 0.0 && parked_change_time < $realtime - core_period / 2.0 - 0.07) begin
+        fail($sformatf("TX lanes of port %0d changed at %0.3f ns while tx_clk was stopped", PORT, parked_change_time));
+      end
+    end
     if (!fpga_link_up[PORT] && core_release_time >= 0.0) begin
       fpga_link_up[PORT] = 1'b1;
       fpga_restart_time[PORT] = $realtime;
@@ -307,6 +317,10 @@ module fpga_link #(
   always @(tx_data or tx_frame) begin
     real since_edge;
     tx_frame_level[PORT] = tx_frame;
+    lane_change_time = $realtime;
+    if (lanes_parked && parked_change_time < 0.0) begin
+      parked_change_time = $realtime;
+    end
     since_edge = $realtime - last_tx_edge;
     if (fpga_link_up[PORT] && !core_reset_window[PORT] && (since_edge < core_period / 2.0 - 0.07 || since_edge > core_period / 2.0 + 0.07)) begin
       fail($sformatf("TX lanes of port %0d changed %0.3f ns after a tx_clk edge", PORT, since_edge));
@@ -317,8 +331,60 @@ module fpga_link #(
     edge_in_core_reset(1'b0);
     last_tx_edge = $realtime;
     tx_last_fall[PORT] = $realtime;
+    tx_last_credit[PORT] = tx_frame;
     if (fpga_link_up[PORT]) begin
       receive_link_cycle(tx_high, tx_valid, tx_data, tx_frame);
+    end
+  end
+
+  task automatic wait_until(real t);
+    if (t > $realtime) begin
+      #(t - $realtime);
+    end
+  endtask
+
+  // after a core reset the lower half and credit bit of a link cycle whose tx_clk rising edge has passed stay on
+  // the lanes from their launch to the next edge that would start a link cycle, and every lane is 0 from that
+  // edge until tx_clk restarts. Transitions may lie 70 ps either side of those edges. A tx_clk edge at the
+  // assertion itself comes before the reset, so the edges of that time step are taken first.
+  always @(negedge core_rst_n) begin
+    real asserted;
+    real rise;
+    real launch;
+    real zero;
+    bit [31:0] expected;
+    asserted = $realtime;
+    #0.01;
+    if (fpga_link_up[PORT] && $realtime - last_tx_edge < core_period + 0.02) begin
+      rise = tx_rise_time;
+      launch = rise + core_period / 2.0;
+      zero = rise + 1.5 * core_period;
+      if (asserted - rise < 1.5 * core_period) begin
+        wait_until(zero - 0.07);
+        if (lane_change_time > launch + 0.07) begin
+          fail($sformatf("TX lanes of port %0d changed at %0.3f ns, after the launch of the last lower half at %0.3f ns and before the next edge that would start a link cycle at %0.3f ns",
+                         PORT, lane_change_time, launch, zero));
+        end
+        expected = '0;
+        if (tx_valid && tx_high != '1) begin
+          if (!release_model::lower_half(tx_high, tx_data, expected)) begin
+            expected = tx_data;
+          end
+        end
+        if (tx_data !== expected) begin
+          fail($sformatf("TX port %0d: data lanes hold %08h from %0.3f to %0.3f ns, through the last tx_clk edge, instead of the lower half %08h",
+                         PORT, tx_data, launch, zero, expected));
+        end
+      end else begin
+        zero = rise + 3.5 * core_period;
+      end
+      wait_until(zero + 0.07);
+      if (tx_data !== '0 || tx_frame !== 1'b0) begin
+        fail($sformatf("TX lanes of port %0d read %08h with frame %0d at %0.3f ns, 70 ps after the next edge that would start a link cycle",
+                       PORT, tx_data, tx_frame, $realtime));
+      end
+      lanes_parked = 1'b1;
+      parked_change_time = -1.0;
     end
   end
 

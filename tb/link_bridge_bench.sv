@@ -288,6 +288,10 @@ package link_bridge_bench;
                 int dst;
                 if (traffic_permutation) begin
                   dst = (p + traffic_serial[p]) % PORTS;
+                  while (!traffic_dests[dst]) begin
+                    traffic_serial[p]++;
+                    dst = (p + traffic_serial[p]) % PORTS;
+                  end
                 end else begin
                   dst = random_below(PORTS);
                   while (!traffic_dests[dst]) begin
@@ -2124,9 +2128,50 @@ package link_bridge_bench;
       traffic_on = 1'b0;
     endtask
 
-    // a rising core_clk edge that starts a link cycle carrying a flit on every port; returns its time
-    task automatic busy_link_cycle(real timeout, output real start);
+    // no more flits for this port, and those still waiting in the FPGAs are withdrawn
+    function automatic void quiet_port(int port);
+      traffic_dests = ~(4'(1) << port);
+      for (int p = 0; p < PORTS; p++) begin
+        int kept [$];
+        foreach (send_queue[p][k]) begin
+          if (release_model::flits[send_queue[p][k]].dst != port) begin
+            kept.push_back(send_queue[p][k]);
+          end
+        end
+        send_queue[p] = kept;
+      end
+    endfunction
+
+    // TX training holds back every port's owed credits and queued flits while the FPGAs keep sending. Each FPGA
+    // spends at least 8 credits, so after training every port sends a credit in each of the next 8 link cycles.
+    task automatic owe_credits();
       real limit;
+      bit spent;
+      reg_write(ADDR_LINK_CTRL, link_ctrl | 32'h0000_0F00);
+      limit = $realtime + 400.0;
+      do begin
+        cycles(4);
+        spent = 1'b1;
+        for (int p = 0; p < PORTS; p++) begin
+          if (fpga_credits[p] > CREDITS - 8) begin
+            spent = 1'b0;
+          end
+        end
+      end while (!spent && $realtime < limit);
+      if (!spent) begin
+        fail("the FPGAs did not spend 8 credits each while the TX lanes trained");
+      end
+      // the last of those flits leave the RX FIFOs
+      cycles(30);
+      reg_write(ADDR_LINK_CTRL, link_ctrl & ~32'h0000_0F00);
+    endtask
+
+    // a link cycle with a credit on every port and a flit on every port but the quiet one; returns the start of
+    // the link cycle after it
+    task automatic owed_link_cycle(int quiet, real timeout, output real start);
+      real limit;
+      real first_edge;
+      bit valid [PORTS];
       bit found;
       limit = $realtime + timeout;
       found = 1'b0;
@@ -2134,36 +2179,59 @@ package link_bridge_bench;
       while (!found && $realtime < limit) begin
         @(posedge vif.core_clk);
         if (vif.tx_clk == 4'b0000 && fpga_link_up[0] && fpga_link_up[1] && fpga_link_up[2] && fpga_link_up[3]) begin
-          start = $realtime;
+          first_edge = $realtime;
           #0.05;
-          found = tx_frame_level[0] && tx_frame_level[1] && tx_frame_level[2] && tx_frame_level[3];
+          for (int p = 0; p < PORTS; p++) begin
+            valid[p] = tx_frame_level[p];
+          end
+          @(posedge vif.core_clk);
+          #0.05;
+          found = 1'b1;
+          for (int p = 0; p < PORTS; p++) begin
+            if (!tx_frame_level[p] || valid[p] != (p != quiet)) begin
+              found = 1'b0;
+            end
+          end
         end
       end
-      if (!found) begin
-        fail("no link cycle with a flit on every TX port");
+      if (found) begin
+        start = first_edge + 2.0 * core_period;
+      end else begin
+        fail($sformatf("no link cycle with a credit on every TX port and a flit on all but port %0d", quiet));
       end
     endtask
 
-    // core reset at each phase of a link cycle that carries flits, in core cycles from its tx_clk rising edge,
-    // with full traffic between the resets and an access in the first cycle after each
+    // core reset at each phase of a link cycle, in core cycles from its tx_clk rising edge, with traffic between
+    // the resets and an access in the first cycle after each. The link cycle carries a credit on every port, a
+    // flit on three ports and a credit alone on the fourth, the quiet port, which changes from reset to reset.
     real reset_phases [8] = '{-0.375, -0.125, 0.125, 0.375, 0.625, 0.875, 1.125, 1.375};
 
     task automatic tx_reset_phases();
       int resets;
       int cut_resets;
       int cut_flits;
+      int cut_credits;
       real worst;
       resets = 0;
       cut_resets = 0;
       cut_flits = 0;
+      cut_credits = 0;
       worst = 0.0;
       release_model::strict_default = 1'b0;
-      set_pace(2.0);
+      // four sources share three destinations, so each FPGA sends at most every 3 ns to keep the buffers from filling
+      set_pace(3.0);
       traffic_permutation = 1'b1;
       traffic_on = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        tx_pattern_allowed[p] = 1'b1;
+      end
+      quiet_port(0);
+      cycles(150);
       foreach (reset_phases[i]) begin
         bit covered;
+        int quiet;
         covered = 1'b0;
+        quiet = i % PORTS;
         for (int attempt = 0; attempt < 4 && !covered; attempt++) begin
           real start;
           real rise;
@@ -2175,8 +2243,10 @@ package link_bridge_bench;
           bit [31:0] value;
           bit error;
 
-          // the link cycle after a busy one; its rising tx_clk edge is half a core cycle after its launch
-          busy_link_cycle(2000.0, start);
+          // the reset meets the second link cycle after the one found; its rising tx_clk edge is half a core cycle
+          // after its launch
+          owe_credits();
+          owed_link_cycle(quiet, 400.0, start);
           if (start < 0.0) begin
             return;
           end
@@ -2199,6 +2269,14 @@ package link_bridge_bench;
             end
           join
           resets++;
+          carried_count = 0;
+          for (int p = 0; p < PORTS; p++) begin
+            carried_count += carried[p];
+          end
+          covered = !carried[quiet] && carried_count == PORTS - 1;
+
+          // the links are down, so the next quiet port can be cleared of flits before they restart
+          quiet_port(covered ? (i + 1) % PORTS : quiet);
 
           // an access in the first hclk cycle after the reset meets the AHB copy of the reset
           if (resets % 2 == 1) begin
@@ -2217,38 +2295,44 @@ package link_bridge_bench;
             fail($sformatf("core reset %0d lasted %0.3f ns, less than 8 core cycles", resets, core_release_time - core_reset_time));
           end
 
-          // a link cycle whose rising edge came before the reset ends with its falling edge
-          carried_count = 0;
+          // a link cycle whose rising edge came before the reset ends with its falling edge and credit bit;
+          // one whose rising edge had not come shows no edge, and the link cycle before it is the last
           last_edge = -1.0;
           for (int p = 0; p < PORTS; p++) begin
             real edge_time;
-            carried_count += carried[p];
+            real last_rise;
+            last_rise = (reset_phases[i] > 0.0) ? rise : rise - 2.0 * core_period;
             edge_time = (tx_last_fall[p] > tx_last_rise[p]) ? tx_last_fall[p] : tx_last_rise[p];
             if (edge_time > core_reset_time && edge_time - core_reset_time > last_edge) begin
               last_edge = edge_time - core_reset_time;
             end
-            if (reset_phases[i] > 0.0) begin
-              if (tx_last_rise[p] < rise - 0.01 || tx_last_rise[p] > rise + 0.01 || tx_last_fall[p] < rise + core_period - 0.01
-                  || tx_last_fall[p] > rise + core_period + 0.01 || tx_last_valid[p] != carried[p]) begin
-                fail($sformatf("core reset %0.3f ns after the tx_clk%0d rising edge: last edges at %0.3f and %0.3f ns with valid %0d, expected the link cycle from %0.3f ns whole with valid %0d",
-                               core_reset_time - rise, p, tx_last_rise[p], tx_last_fall[p], tx_last_valid[p], rise, carried[p]));
-              end
+            if (reset_phases[i] > 0.0 && tx_last_valid[p] != carried[p]) begin
+              fail($sformatf("core reset %0.3f ns after the tx_clk%0d rising edge: valid %0d at the last rising edge, expected %0d",
+                             core_reset_time - rise, p, tx_last_valid[p], carried[p]));
+            end
+            if (tx_last_rise[p] < last_rise - 0.01 || tx_last_rise[p] > last_rise + 0.01
+                || tx_last_fall[p] < last_rise + core_period - 0.01 || tx_last_fall[p] > last_rise + core_period + 0.01) begin
+              fail($sformatf("core reset %0.3f ns from the tx_clk%0d rising edge: last edges at %0.3f and %0.3f ns, expected the link cycle from %0.3f ns whole",
+                             core_reset_time - rise, p, tx_last_rise[p], tx_last_fall[p], last_rise));
+            end else if (!tx_last_credit[p]) begin
+              fail($sformatf("core reset %0.3f ns from the tx_clk%0d rising edge: credit bit of the link cycle from %0.3f ns lost at its falling edge",
+                             core_reset_time - rise, p, last_rise));
             end
           end
           if (last_edge > worst) begin
             worst = last_edge;
           end
-          if (reset_phases[i] > 0.0 && reset_phases[i] < 0.5 && carried_count > 0) begin
+          if (reset_phases[i] > 0.0 && reset_phases[i] < 0.5) begin
             cut_resets++;
             cut_flits += carried_count;
+            cut_credits += PORTS;
           end
-          covered = carried_count > 0;
           if (last_edge >= 0.0) begin
-            note($sformatf("core reset %0d at %0.3f ns from the tx_clk rising edge, flits on %0d ports: last tx_clk edge %0.3f ns after it",
-                           resets, core_reset_time - rise, carried_count, last_edge));
+            note($sformatf("core reset %0d at %0.3f ns from the tx_clk rising edge, flits on %0d ports, a credit alone on port %0d: last tx_clk edge %0.3f ns after it",
+                           resets, core_reset_time - rise, carried_count, quiet, last_edge));
           end else begin
-            note($sformatf("core reset %0d at %0.3f ns from the tx_clk rising edge, flits on %0d ports: no tx_clk edge after it",
-                           resets, core_reset_time - rise, carried_count));
+            note($sformatf("core reset %0d at %0.3f ns from the tx_clk rising edge, flits on %0d ports, a credit alone on port %0d: no tx_clk edge after it",
+                           resets, core_reset_time - rise, carried_count, quiet));
           end
 
           wait_links_up(800.0);
@@ -2258,11 +2342,16 @@ package link_bridge_bench;
           set_ratios(0, 4, 1, 1);
         end
         if (!covered) begin
-          fail($sformatf("no flit on the TX lanes for the core reset at %0.3f core cycles", reset_phases[i]));
+          fail($sformatf("no link cycle with a credit alone on port %0d and flits on the others for the core reset at %0.3f core cycles",
+                         quiet, reset_phases[i]));
         end
       end
-      note($sformatf("%0d core resets, %0d in the half core cycle after the tx_clk rising edge of a link cycle with flits (%0d flits); last tx_clk edge at most %0.3f ns after core_rst_n fell, %0.3f ns over every core reset of the run",
-                     resets, cut_resets, cut_flits, worst, tx_stop_worst));
+      note($sformatf("%0d core resets, %0d in the half core cycle after the tx_clk rising edge (%0d flits, %0d credits); last tx_clk edge at most %0.3f ns after core_rst_n fell, %0.3f ns over every core reset of the run",
+                     resets, cut_resets, cut_flits, cut_credits, worst, tx_stop_worst));
+      for (int p = 0; p < PORTS; p++) begin
+        tx_pattern_allowed[p] = 1'b0;
+      end
+      traffic_dests = '1;
       traffic_permutation = 1'b0;
       set_pace(6.0);
       cycles(600);

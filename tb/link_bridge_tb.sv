@@ -122,43 +122,47 @@ module link_bridge_tb;
   );
 
   fpga_link #(.PORT(0)) u_fpga0 (
-    .rx_clk   (rx_clk[0]),
-    .rx_data  (rx_data[0]),
-    .rx_frame (rx_frame[0]),
-    .rx_rst_n (rx_rst_n[0]),
-    .tx_clk   (bench_if.tx_clk[0]),
-    .tx_data  (tx_data[0]),
-    .tx_frame (tx_frame[0])
+    .rx_clk     (rx_clk[0]),
+    .rx_data    (rx_data[0]),
+    .rx_frame   (rx_frame[0]),
+    .rx_rst_n   (rx_rst_n[0]),
+    .tx_clk     (bench_if.tx_clk[0]),
+    .tx_data    (tx_data[0]),
+    .tx_frame   (tx_frame[0]),
+    .core_rst_n (core_rst_n)
   );
 
   fpga_link #(.PORT(1)) u_fpga1 (
-    .rx_clk   (rx_clk[1]),
-    .rx_data  (rx_data[1]),
-    .rx_frame (rx_frame[1]),
-    .rx_rst_n (rx_rst_n[1]),
-    .tx_clk   (bench_if.tx_clk[1]),
-    .tx_data  (tx_data[1]),
-    .tx_frame (tx_frame[1])
+    .rx_clk     (rx_clk[1]),
+    .rx_data    (rx_data[1]),
+    .rx_frame   (rx_frame[1]),
+    .rx_rst_n   (rx_rst_n[1]),
+    .tx_clk     (bench_if.tx_clk[1]),
+    .tx_data    (tx_data[1]),
+    .tx_frame   (tx_frame[1]),
+    .core_rst_n (core_rst_n)
   );
 
   fpga_link #(.PORT(2)) u_fpga2 (
-    .rx_clk   (rx_clk[2]),
-    .rx_data  (rx_data[2]),
-    .rx_frame (rx_frame[2]),
-    .rx_rst_n (rx_rst_n[2]),
-    .tx_clk   (bench_if.tx_clk[2]),
-    .tx_data  (tx_data[2]),
-    .tx_frame (tx_frame[2])
+    .rx_clk     (rx_clk[2]),
+    .rx_data    (rx_data[2]),
+    .rx_frame   (rx_frame[2]),
+    .rx_rst_n   (rx_rst_n[2]),
+    .tx_clk     (bench_if.tx_clk[2]),
+    .tx_data    (tx_data[2]),
+    .tx_frame   (tx_frame[2]),
+    .core_rst_n (core_rst_n)
   );
 
   fpga_link #(.PORT(3)) u_fpga3 (
-    .rx_clk   (rx_clk[3]),
-    .rx_data  (rx_data[3]),
-    .rx_frame (rx_frame[3]),
-    .rx_rst_n (rx_rst_n[3]),
-    .tx_clk   (bench_if.tx_clk[3]),
-    .tx_data  (tx_data[3]),
-    .tx_frame (tx_frame[3])
+    .rx_clk     (rx_clk[3]),
+    .rx_data    (rx_data[3]),
+    .rx_frame   (rx_frame[3]),
+    .rx_rst_n   (rx_rst_n[3]),
+    .tx_clk     (bench_if.tx_clk[3]),
+    .tx_data    (tx_data[3]),
+    .tx_frame   (tx_frame[3]),
+    .core_rst_n (core_rst_n)
   );
 
   // clocks: core_clk takes the period that the run names

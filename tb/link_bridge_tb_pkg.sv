@@ -105,6 +105,7 @@ package link_bridge_tb_pkg;
   real tx_last_rise [PORTS];
   bit tx_last_valid [PORTS];
   real tx_last_fall [PORTS];
+  bit tx_last_credit [PORTS];
   bit tx_frame_level [PORTS];
   real tx_stop_worst = 0.0;
 

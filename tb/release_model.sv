@@ -417,6 +417,24 @@ package release_model;
     end
   endfunction
 
+  // lower half of a launched flit with this upper half, preferring the one equal to seen; 0 if none has it
+  function automatic bit lower_half(bit [31:0] high, bit [31:0] seen, output bit [31:0] low);
+    bit found;
+    found = 1'b0;
+    low = '0;
+    for (int i = 0; i < 32; i++) begin
+      int id;
+      id = {high[14:0], 5'(i)};
+      if (id < flits.size() && flits[id].state != FLIT_QUEUED && flits[id].flit[63:32] == high) begin
+        if (!found || flits[id].flit[31:0] == seen) begin
+          low = flits[id].flit[31:0];
+        end
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
   function automatic void drop_pending(int dst, int id);
     for (int i = 0; i < pending_ids[dst].size(); i++) begin
       if (pending_ids[dst][i] == id) begin
