@@ -63,7 +63,9 @@ set scan_anchor_root u_core_clk_mux
 set scan_enable_tree {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 16 8}
 
 # placement
-set place_density 0.65
+# a little above the band's placed utilization (52.0% of the free rows at global placement), as in the partition, so
+# that the cells spread over the whole band: at 0.65 the placer left the band's corners empty
+set place_density 0.62
 
 # repair margins, in ps, for the single-corner sessions after the clock tree, which time placement parasitics
 set repair_setup_margin 10

@@ -6,8 +6,13 @@ set clock_layer M5
 # nets that the tree builder leaves as they are
 set clock_skip_nets {}
 
+# each clock mux drives its gate, a free-branch buffer and, for core_clk, the TX spine feed, all placed beside it,
+# so the builder works only below them. With its own tree on the mux output the builder put two buffers ahead of
+# each gate and padded the free registers to match, and the mux drove the 60 um wire to the TX spine itself.
+set clock_tree_nets {core_gated core_free rx_gated rx_free}
+
 # trunks with double spacing
-set clock_trunk_nets {core_root core_gated rx_root rx_gated tx_spine}
+set clock_trunk_nets {core_root core_gated core_free rx_root rx_gated rx_free tx_feed tx_spine}
 
 # RX lanes: the data reach their capture flops no earlier than this before the clock, against a 60 ps limit
 set lane_data_lead 10.0
@@ -15,6 +20,12 @@ set lane_data_lead 10.0
 # the TX spine runs this much ahead of the gated registers, which keeps tx_clk within its 420 ps insertion limit
 # and the core_clk skew within 80 ps
 set tx_spine_lead 45.0
+
+# The free branches are aimed this much ahead of the gated registers. Their few sinks lie far apart, so their wires
+# are long, and routed they came out 15 ps (core_clk) and 45 ps (rx_clk) later against the gated trees than the
+# placement estimate put them; the core_clk scan lockup latch on the free branch opens on the falling edge another
+# 13 ps later, and was the latest clock pin of the partition.
+set free_branch_lead 15.0
 
 # flops of the TX lanes, the forwarded clock and the divider share one spine
 proc tx_launch_sinks {} {
@@ -26,7 +37,14 @@ proc tx_launch_sinks {} {
   return [sort_by_name $flops]
 }
 
+# a buffer beside a cell, in the same row
+proc beside {inst offset} {
+  lassign [$inst getLocation] x y
+  return [list [microns [expr {$x + [dbu $offset]}]] [microns $y]]
+}
+
 proc clock_prepare {} {
+  set block [ord::get_db_block]
   set ::core_gated_registers [net_registers core_gated]
   set ::core_root_registers [net_registers core_root]
   set ::rx_gated_registers [net_registers rx_gated]
@@ -37,6 +55,14 @@ proc clock_prepare {} {
   set names [lmap flop $::tx_spine_flops {$flop getName}]
   set ::core_root_registers [lmap flop $::core_root_registers {expr {[$flop getName] in $names ? [continue] : $flop}}]
   detach_clock_pins $::tx_spine_flops
+
+  # free registers on a branch of their own beside the mux
+  detach_clock_pins $::core_root_registers
+  clock_branch $::clock_root_buffer core_root $::core_root_registers u_core_free_buffer core_free \
+    {*}[beside [$block findInst u_core_clk_mux/u_mux] -2.0]
+  detach_clock_pins $::rx_root_registers
+  clock_branch $::clock_root_buffer rx_root $::rx_root_registers u_rx_free_buffer rx_free \
+    {*}[beside [$block findInst u_rx_clk_mux/u_mux] -2.0]
 
   # the builder reconnects every clock pin, those of fixed lane flops and clock gates too
   set ::fixed_registers {}
@@ -50,9 +76,18 @@ proc clock_prepare {} {
 
 proc clock_attach {} {
   # TX spine: one BUFx16f in the middle of the launch row drives the divider and all 34 launch flops, so the
-  # forwarded clock and the lanes leave from the same last buffer
+  # forwarded clock and the lanes leave from the same last buffer. A BUFx12f beside the mux drives the feed to it.
+  set block [ord::get_db_block]
   set y [microns [[[lindex [edge_rows north 5] 4] getBBox] yMin]]
-  set ::tx_spine_buffer [clock_branch $::clock_root_buffer core_root $::tx_spine_flops u_tx_spine_buffer tx_spine \
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] u_tx_spine_feed]
+  lassign [beside [$block findInst u_core_clk_mux/u_mux] 2.0] x_feed y_feed
+  $feed setLocation [dbu $x_feed] [dbu $y_feed]
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block tx_feed]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect [$block findNet core_root]
+  [$feed findITerm Y] connect $feed_net
+  set ::tx_spine_buffer [clock_branch $::clock_root_buffer tx_feed $::tx_spine_flops u_tx_spine_buffer tx_spine \
     [pin_x tx_clk] $y]
   puts "clock: tx spine drives [llength $::tx_spine_flops] flops"
 }
@@ -64,15 +99,17 @@ proc clock_balance {} {
   set target [mean_clock_latency $::core_gated_registers]
   delay_loads [list u_tx_spine_buffer/A] [list mean_clock_latency $::tx_spine_flops] [expr {$target - $::tx_spine_lead}] \
     $cell tx_spine_delay
-  set loads [net_loads_except core_root {u_core_gate/u_icg tx_spine_delay* u_tx_spine_buffer}]
+  set loads [net_loads_except core_root {u_core_gate/u_icg u_tx_spine_feed}]
   if {[llength $::core_root_registers] > 0} {
-    delay_loads $loads [list mean_clock_latency $::core_root_registers] $target $cell core_root_delay
+    delay_loads $loads [list mean_clock_latency $::core_root_registers] [expr {$target - $::free_branch_lead}] $cell \
+      core_root_delay
   }
 
   # ungated rx registers against the gated tree
   set target [mean_clock_latency $::rx_gated_registers]
   set loads [net_loads_except rx_root {u_rx_gate/u_icg}]
-  delay_loads $loads [list mean_clock_latency $::rx_root_registers] $target $cell rx_root_delay
+  delay_loads $loads [list mean_clock_latency $::rx_root_registers] [expr {$target - $::free_branch_lead}] $cell \
+    rx_root_delay
 
   foreach inst $::fixed_registers {
     $inst setDoNotTouch 1

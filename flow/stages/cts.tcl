@@ -12,12 +12,16 @@ clock_prepare
 if {[llength $clock_skip_nets] > 0} {
   set_cts_config -skip_nets $clock_skip_nets
 }
+set net_options {}
+if {[info exists clock_tree_nets]} {
+  set net_options [list -clk_nets $clock_tree_nets]
+}
 set cluster_options {}
 if {[info exists clock_cluster_size]} {
   set cluster_options [list -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
-  -apply_ndr none -repair_clock_nets {*}$cluster_options
+  -apply_ndr none -repair_clock_nets {*}$net_options {*}$cluster_options
 clock_attach
 set_propagated_clock [all_clocks]
 detailed_placement

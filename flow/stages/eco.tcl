@@ -135,6 +135,16 @@ proc tx_window {port} {
   return $window
 }
 
+# Through the partitions' views the TX setup slack at TT and FF lies 1.2 to 3.2 ps below that at SS on the same
+# layout, and their hold slack 20 ps and more above it (release 1.1's top with the partition views of release 1.2).
+# The margin judged at SS therefore counts setup this much short, so that the window the trims choose at SS holds
+# at every corner.
+set tx_setup_bias 3.0
+
+proc biased_margin {hold setup} {
+  return [expr {min($hold, $setup - $::tx_setup_bias)}]
+}
+
 # each flavour of an instance on a partition's clock branch tried against that partition's TX window; the one
 # that widens the margin, the worse of hold and setup, by more than gain ps over the best so far stays. Returns it,
 # its margin and the figures of every flavour tried
@@ -143,7 +153,7 @@ proc best_tx_flavour {inst port gain} {
   set base [regsub {_(R|L|SL)$} $original {}]
   set best $original
   lassign [tx_window $port] hold setup
-  set best_margin [expr {min($hold, $setup)}]
+  set best_margin [biased_margin $hold $setup]
   set tried [format "%s %.1f/%.1f" $original $hold $setup]
   foreach flavour {_L _R _SL} {
     set candidate $base$flavour
@@ -154,9 +164,9 @@ proc best_tx_flavour {inst port gain} {
     swap_master $inst $master
     lassign [tx_window $port] hold setup
     append tried [format ", %s %.1f/%.1f" $candidate $hold $setup]
-    if {min($hold, $setup) > $best_margin + $gain} {
+    if {[biased_margin $hold $setup] > $best_margin + $gain} {
       set best $candidate
-      set best_margin [expr {min($hold, $setup)}]
+      set best_margin [biased_margin $hold $setup]
     }
   }
   swap_master $inst [[ord::get_db] findMaster $best]
@@ -168,7 +178,7 @@ if {$corner eq "SS"} {
   # The duty trims ahead of each partition's core_clk pin (flow/link_bridge/clock.tcl) are chosen on placement
   # parasitics; here each takes the flavour that leaves its partition's TX lanes the widest margin, the worse of hold
   # and setup, on the extracted layout. Sign-off times these lanes through the partitions' views, where the window
-  # is a few picoseconds wide.
+  # is under 20 ps wide at SS.
   set block [ord::get_db_block]
   foreach port {0 1 2 3} {
     foreach gate [$block getInsts] {
