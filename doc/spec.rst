@@ -576,15 +576,21 @@ start at the root.
 
 In the partition, ``u_core_clk_mux`` and ``u_core_gate`` sit at the
 ``core_clk`` pin in the middle of the south edge, and ``u_rx_clk_mux`` and
-``u_rx_gate`` sit under the capture rows at the ``rx_clk`` pin. The tree
-builder balances the gated and ungated registers of each root, adding delay
-buffers ahead of the ungated ones. The TX launch registers of the 33 lanes, the
-forwarded clock's launch register ``u_tx_clk_out`` and the divider register hang
-from one BUFx16f in the middle of the TX launch row (net ``tx_spine``), so the
-forwarded clock and the lanes leave from the same last buffer and their skew is
-that of one net. Delay buffers ahead of that buffer place the spine 45 ps ahead
-of the gated registers' mean, which keeps ``tx_clk`` under its 420 ps insertion
-limit and leaves the core_clk skew under 80 ps.
+``u_rx_gate`` sit under the capture rows at the ``rx_clk`` pin. Each mux drives
+only cells beside it: its clock gate, a BUFx16f that heads the free branch (the
+registers outside the gate, nets ``core_free`` and ``rx_free``) and, on
+``core_clk``, a BUFx12f that feeds the TX spine at the north edge (net
+``tx_feed``). The tree builder is given the gated nets and the free branches
+(``-clk_nets``), so no buffer stands between a mux and its gate. Delay buffers
+ahead of each free-branch buffer place the free registers 15 ps ahead of the
+gated registers' mean, because their few sinks lie far apart and their routed
+wires come out later than the placement estimate. The TX launch registers of
+the 33 lanes, the forwarded clock's launch register ``u_tx_clk_out`` and the
+divider register hang from one BUFx16f in the middle of the TX launch row (net
+``tx_spine``), so the forwarded clock and the lanes leave from the same last
+buffer and their skew is that of one net. Delay buffers ahead of that buffer
+place the spine 45 ps ahead of the gated registers' mean. How these figures
+are chosen is derived in the clock budget below.
 
 Each RX lane's data path is matched to its capture clock. The capture registers
 sit in the rows against the link edge under their pins, on the gated ``rx_clk``
@@ -656,6 +662,118 @@ Trunk nets (the roots, the gated roots, ``tx_spine`` and the partition branches)
 are routed with a non-default rule of double spacing (a doubled width breaks the
 kit's rule M4.W.3 against even multiples of the M4 width). Trees are
 built on M4 and M5 in the partition and M4 to M7 at the top.
+
+Clock budget
+------------
+
+The insertion of ``core_clk`` inside the partition decides three figures: the
+skew within the partition, the skew across the hierarchy, and the TX window that
+the top sees through the partition's timing views. Release 1.2 rebuilt the
+partition's clock roots for it. The figures below are late arrivals at SS with
+the 5% derate, from the routed partition of each release (release 1.1: run
+release-1.1; release 1.2: the routed partition trials of
+``runs/release-1.2.rst``, whose last trial the release build repeats).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Stage, ``core_clk`` pin to register
+     - 1.1 (ps)
+     - 1.2 (ps)
+   * - pin and root mux ``u_core_clk_mux``
+     - 71.2
+     - 54.6
+   * - builder's buffers between the mux and the gate
+     - 57.4
+     - 0
+   * - clock gate ``u_core_gate`` (ICGx2)
+     - 32.3
+     - 44.4
+   * - gated trunk, branch and leaf buffers, wire to the pin
+     - 111.2
+     - 113.4
+   * - gated register, sum
+     - 272.1
+     - 212.4
+   * - free register (``u_core_control``)
+     - 287.6
+     - 200.9
+   * - TX launch register (``tx_spine``)
+     - 234.7
+     - 178.4
+
+In release 1.1 the mux drove a 60 um wire to the TX spine's delay buffers at
+the north edge (11.2 fF, 93 ps slew), the builder's own tree on the mux output
+put two buffers ahead of the gate, and the free registers were padded to the
+gated ones with six BUFx16f. In release 1.2 the mux drives only its gate, the
+free-branch buffer and the spine feed, all beside it, and the builder is
+given the gated nets and the free branches alone. The gated path is 60 ps
+shorter, and the free branch and the spine follow it through their own delay
+buffers.
+
+TX window at the top
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the top through the partition's timing views. The view's arc
+from ``core_clk`` to a TX lane pin holds the whole clock path to the spine and
+the launch path after it, about 320 ps at SS in release 1.1, and so does the
+arc to ``tx_clk``, about 340 ps. Each arc takes the 5% derate on its own,
+setup with the data arc late and the clock arc early and hold the other way
+round, with no credit for the spine that the two share inside the partition.
+The window at the top's pins therefore loses 0.1 times the sum of the two
+arcs, about 66 ps at SS, out of the 140 ps that the specification allows less
+the 48 ps of setup and hold uncertainty. The lanes' spread and the difference
+between the rising and falling ``tx_clk`` arcs take most of what is left:
+release 1.1 had 7.2 to 7.9 ps a port, with hold at least +1.35 ps and setup at
+least +3.3 ps at SS. Every picosecond
+taken off the spine's insertion gives 0.2 ps of window at SS, 0.1 ps on each
+side. Release 1.2 takes 56 ps off it, so about 11 ps.
+
+Release 1.1's routed top, timed with the partition views of release 1.2, reads
+a window of 17.9 to 18.6 ps at SS across the four ports (hold +7.0 to +10.0 ps,
+setup +8.4 to +11.6 ps), against 7.2 to 7.9 ps with its own views. At TT and
+FF the window is 35 ps and more wide, but its setup side lies 0.4 to 3.1 ps
+below that at SS, because the clock arc's derated share shrinks faster than the
+data arc's. The top's ECO stage, which chooses the duty trims' flavours at SS,
+therefore counts setup 3 ps short, so that the window it picks holds at every
+corner. The target is 5 ps of setup and hold at every corner.
+
+In the partition's own timing the common spine is credited, and the TX window is
+set by the lanes' spread and the launch paths after the spine. The
+forwarded clock's inverter and output buffer take the flavours that centre it
+across the corners. Hold binds at SS and setup at FF, whose setup slack lies
+5 ps below SS's.
+
+Balance between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top reads the routed partition's mean ``core_clk`` latency
+(``build/link_port/clock_latency.txt``, 192.4 ps at SS in release 1.2 against
+250.5 ps in 1.1) and delays each partition branch so that the partition's
+registers land on the top's. The partition pins therefore come about 58 ps
+later than in release 1.1, through about three more delay buffers a branch.
+The insertion from the top root is set by the top's own tree and does not
+change.
+
+Skew left at each level
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the partition the TX spine is the earliest branch and the free branch,
+with its scan lockup latch that opens on the falling edge, the latest. The
+spine is aimed 45 ps ahead of the gated mean and lands about 35 ps ahead
+routed. The free branch is aimed 25 ps ahead and lands about 5 ps ahead, its
+latch 12 ps later. That leaves about 47 ps of skew at SS and 27 ps at FF,
+against the 70 ps target and the 80 ps limit.
+
+Across the hierarchy the skew adds the partition's spread (from 38 ps before to
+9 ps after its mean), the spread of the four partition pins, and the top's own
+registers beyond that. In release 1.1 the pins spread by 30 ps at SS: the
+routed trunks to the east partitions came out about 15 ps earlier, and the
+delay-buffered branches of the west partitions about 15 ps later, than
+placement parasitics put them. The top's run-control registers reach 27 ps
+past the top registers' mean. With the partition of release 1.2 that gives
+about 78 ps at SS against the 85 ps target and the 100 ps limit.
 
 Latency budget
 --------------

@@ -22,10 +22,10 @@ set lane_data_lead 10.0
 set tx_spine_lead 45.0
 
 # The free branches are aimed this much ahead of the gated registers. Their few sinks lie far apart, so their wires
-# are long, and routed they came out 15 ps (core_clk) and 45 ps (rx_clk) later against the gated trees than the
-# placement estimate put them; the core_clk scan lockup latch on the free branch opens on the falling edge another
-# 13 ps later, and was the latest clock pin of the partition.
-set free_branch_lead 15.0
+# are long, and routed they came out 15 to 21 ps (core_clk) and 25 to 45 ps (rx_clk) later against the gated trees
+# than the placement estimate put them; the core_clk scan lockup latch on the free branch opens on the falling edge
+# another 12 ps later, and was the latest clock pin of the partition.
+set free_branch_lead 25.0
 
 # flops of the TX lanes, the forwarded clock and the divider share one spine
 proc tx_launch_sinks {} {
@@ -90,6 +90,13 @@ proc clock_attach {} {
   set ::tx_spine_buffer [clock_branch $::clock_root_buffer tx_feed $::tx_spine_flops u_tx_spine_buffer tx_spine \
     [pin_x tx_clk] $y]
   puts "clock: tx spine drives [llength $::tx_spine_flops] flops"
+
+  # the builder moves each free-branch buffer to its tree's root, 20 um from the core_clk mux; it goes back beside
+  # its mux, so that the mux drives no long wire and the delay buffers ahead of it sit there too
+  foreach {name mux} {u_core_free_buffer u_core_clk_mux/u_mux u_rx_free_buffer u_rx_clk_mux/u_mux} {
+    lassign [beside [$block findInst $mux] -2.0] x y
+    [$block findInst $name] setLocation [dbu $x] [dbu $y]
+  }
 }
 
 proc clock_balance {} {

@@ -135,8 +135,8 @@ proc tx_window {port} {
   return $window
 }
 
-# Through the partitions' views the TX setup slack at TT and FF lies 1.2 to 3.2 ps below that at SS on the same
-# layout, and their hold slack 20 ps and more above it (release 1.1's top with the partition views of release 1.2).
+# Through the partitions' views the TX setup slack at TT and FF lies 0.4 to 3.2 ps below that at SS on the same
+# layout, and their hold slack 20 ps and more above it (release 1.1's top with partition views of release 1.2).
 # The margin judged at SS therefore counts setup this much short, so that the window the trims choose at SS holds
 # at every corner.
 set tx_setup_bias 3.0
@@ -180,6 +180,22 @@ if {$corner eq "SS"} {
   # and setup, on the extracted layout. Sign-off times these lanes through the partitions' views, where the window
   # is under 20 ps wide at SS.
   set block [ord::get_db_block]
+
+  # In the partition the forwarded clock's inverter and output buffer take the flavours that centre the TX lanes in
+  # the partition's own timing. There hold binds at SS and setup at FF, whose TX setup slack lies 5 ps below SS's.
+  if {[llength [get_ports -quiet tx_clk]] == 1} {
+    set tx_setup_bias 5.0
+    set buffer [[[[$block findBTerm tx_clk] getNet] getFirstOutput] getInst]
+    set inverter [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    foreach inst [list $inverter $buffer] {
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      lassign [best_tx_flavour $inst "" 0.2] best tx_margin tried
+      $inst setDoNotTouch $touch
+      puts [format "eco: %s on tx_clk TX hold/setup: %s; keeps %s" [$inst getName] $tried $best]
+    }
+  }
+
   foreach port {0 1 2 3} {
     foreach gate [$block getInsts] {
       if {![string match "u_port${port}*_duty_trim" [$gate getName]]} {
