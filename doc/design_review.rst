@@ -202,13 +202,15 @@ run by ``make model``.
        valid bit and upper half of the flit with a lower half and credit bit of
        0.
      - minor
-     - The TX reset ECO of release 1.1 (``eco/tx_reset``), on the released
-       partition database: the lane launch registers take the core reset only
-       at an edge that would start a link cycle, so a link cycle whose
-       ``tx_clk`` rising edge has passed completes. Release 1.0 keeps the
-       fault.
-     - ``+test=reset_traffic`` with the ECO's bench patch, which asserts the
-       core reset at eight phases of a link cycle that carries flits on all
-       four ports. It fails on the release 1.0 RTL (two phases cut eight
-       flits) and passes on the patched RTL and in the ECO's sign-off, where
-       the fault ``eco/tx_reset/undo_fix.patch`` must fail it.
+     - The lane launch registers take the core reset only at an edge that
+       would start a link cycle, so a link cycle whose ``tx_clk`` rising edge
+       has passed completes. This was the TX reset ECO of release 1.1 and is
+       part of the RTL from release 1.2 on. Release 1.0 keeps the fault.
+     - ``+test=reset_traffic``, which asserts the core reset at eight phases of
+       a link cycle that carries flits on three ports and a credit alone on
+       the fourth, and checks at each port the credit bit taken at the falling
+       edge and the lanes held exactly to the lower half and then to 0. It
+       failed on the release 1.0 RTL, and the fault
+       ``tests/cases/faults/tx_launch_reset.patch`` of ``signoff/link_port.toml``
+       must fail it (20 checks: a lost credit bit 8 times, a wrong lower half on
+       the lanes 6 times, the scoreboard 6 times).

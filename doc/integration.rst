@@ -543,11 +543,11 @@ Hand-off views
 one folder for ``link_port`` and one for ``link_bridge``, and lists them in
 ``build/handoff/manifest.txt``. Its prerequisites are the routed views, so make
 first builds any that are missing or out of date. Nothing under ``build/`` is
-committed. From release 1.1 on, the partition's views come from its ECO'd
-database in ``build/link_port_tx_reset/``, and the top's GDS is
-``build/link_bridge_tx_reset/final.gds``, the released top streamed with the
-ECO'd partition. The top's other views come from its released database, which
-the ECO leaves as it is. The manifest notes each view of the ECO as ``eco``.
+committed. Release 1.1 took the partition's views from its ECO'd database and
+the top's GDS from the released top streamed with that partition. From release
+1.2 on, the RTL carries that fix and every view comes from the release build.
+``HANDOFF_ECO`` names an ECO's build folders when one is handed off, and the
+manifest then notes each of its views as ``eco``.
 
 .. list-table::
    :header-rows: 1

@@ -213,12 +213,12 @@ launched at the next rising edge of ``core_clk``, and the falling edge of
 ``tx_clk`` comes as usual. The lanes are 0 from the next edge that would start
 a link cycle. So the last ``tx_clk`` edge comes at most one core cycle after the
 reset reaches the launch registers through the synchronizer's clear. That way
-takes at most 0.35 ns at SS in the ECO'd layout (``runs/eco-tx-reset.rst``), so
-the last edge comes within 1.5 core cycles of the assertion of ``core_rst_n``.
-This is the TX reset ECO of release 1.1 (``eco/tx_reset``). The release 1.0 RTL, which the checkout
-keeps, resets the launch registers at the first rising edge in reset and cuts
-a link cycle when the reset arrives within the half core cycle after its
-``tx_clk`` rising edge.
+took at most 0.35 ns at SS in the layout of release 1.1
+(``runs/eco-tx-reset.rst``), so the last edge comes within 1.5 core cycles of
+the assertion of ``core_rst_n``. The fix came as the TX reset ECO of release
+1.1 and is part of the RTL from release 1.2 on. The release 1.0 RTL reset the
+launch registers at the first rising edge in reset and cut a link cycle when
+the reset arrived within the half core cycle after its ``tx_clk`` rising edge.
 
 The FPGA must stop sending and flush within 8 + 32 = 40 link cycles of the last
 ``tx_clk`` edge. The divider's run register is cleared at the first rising edge
