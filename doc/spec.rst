@@ -448,7 +448,8 @@ Clocking
 Every clock root has a ``clock_mux`` that selects ``scan_clk`` under ``test_mode``:
 ``u_core_clk_mux`` and ``u_rx_clk_mux`` in the partition, ``u_core_clk_mux`` and
 ``u_hclk_mux`` at the top. The partitions take their ``core_clk`` from the output
-of the top's mux. A ``clock_gate`` sits after each functional root mux, and its
+of the top's mux. A ``clock_gate`` sits after each root mux of ``core_clk`` and
+``rx_clk``, and its
 enable logic sits beside it on the ungated branch. Every gate takes its test
 enable from ``scan_en``, at both levels, so every gate passes the clock in the
 shift mode.
@@ -582,9 +583,9 @@ registers outside the gate, nets ``core_free`` and ``rx_free``) and, on
 ``core_clk``, a BUFx12f that feeds the TX spine at the north edge (net
 ``tx_feed``). The tree builder is given the gated nets and the free branches
 (``-clk_nets``), so no buffer stands between a mux and its gate. Delay buffers
-ahead of each free-branch buffer place the free registers 15 ps ahead of the
+ahead of each free-branch buffer aim the free registers 25 ps ahead of the
 gated registers' mean, because their few sinks lie far apart and their routed
-wires come out later than the placement estimate. The TX launch registers of
+wires come out 15 to 21 ps later than the placement estimate. The TX launch registers of
 the 33 lanes, the forwarded clock's launch register ``u_tx_clk_out`` and the
 divider register hang from one BUFx16f in the middle of the TX launch row (net
 ``tx_spine``), so the forwarded clock and the lanes leave from the same last
@@ -594,7 +595,8 @@ are chosen is derived in the clock budget below.
 
 Each RX lane's data path is matched to its capture clock. The capture registers
 sit in the rows against the link edge under their pins, on the gated ``rx_clk``
-tree, whose insertion is about 250 ps at SS. After the tree is built, BUFx2
+tree, whose insertion is about 225 ps at SS (250 ps in release 1.1). After the
+tree is built, BUFx2
 cells are added after each lane's input buffer, one per lane per round, until
 the data reach the capture registers no more than 10 ps ahead of their clock.
 Because both paths are made of cells of the same library, the match holds at FF
@@ -613,10 +615,12 @@ their pins, whose latency inside the partition is read from the routed
 partition (``build/link_port/clock_latency.txt``). The SRAM-bearing leaves are
 driven by BUFx16f, since the SRAM clock pins sit across the pin-edge keep-out.
 
-The partitions' registers lie about 250 to 300 ps behind their ``core_clk``
-pins at SS, so the partition branches must reach the pins within about 290 ps
-for the 600 ps insertion limit from the top root. Their root, trunk and branch
-buffers and the trunk's repeaters are SLVT for that reason. The top's own
+The partitions' registers lay 250 to 300 ps behind their ``core_clk`` pins at
+SS in release 1.1, so the partition branches had to reach the pins within about
+290 ps for the 600 ps insertion limit from the top root, and their root, trunk
+and branch buffers and the trunk's repeaters are SLVT for that reason. In
+release 1.2 the registers lie 175 to 235 ps behind the pins, and the branches'
+delay buffers take up the difference. The top's own
 registers are balanced 30 ps ahead of the partition registers' estimate,
 because the routed top tree comes out that much later against the partition
 branches than placement parasitics put it.
@@ -632,8 +636,10 @@ gate.
 The partition launches its TX lanes on the rising edge of ``core_clk`` and
 toggles ``tx_clk`` on the falling edge, so the duty cycle of ``core_clk`` at the
 partition pin moves every lane against the midpoint of the ``tx_clk`` window.
-ASAP7's buffers pass a falling edge 2 to 4 ps later than a rising one, which over
-the top's dozen stages leaves the falling edge 10 to 16 ps late. An AND gate
+ASAP7's buffers pass a falling edge 2 to 3 ps later than a rising one
+(BUFx4f 18.2 and 20.3 ps, BUFx16f 19.0 and 21.7 ps at SS), which left the falling
+edge 3 to 5 ps late at the partition pins of release 1.1 before the trims, on
+placement parasitics. An AND gate
 with its other inputs tied high passes a rising edge later than a falling one
 (its NAND stage pulls down through stacked devices), and an AND4x2 with three
 inputs tied high ahead of each partition's branch buffer trims the difference.
@@ -750,9 +756,12 @@ Balance between the levels
 
 The top reads the routed partition's mean ``core_clk`` latency
 (``build/link_port/clock_latency.txt``, 192.4 ps at SS in release 1.2 against
-250.5 ps in 1.1) and delays each partition branch so that the partition's
-registers land on the top's. The partition pins therefore come about 58 ps
-later than in release 1.1, through about three more delay buffers a branch.
+250.5 ps in 1.1). That mean comes from the SDC's clock helper, from which
+sign-off's port budgets also count, and reads about 19 ps below the derated
+late arrivals of the table above. The top delays each partition branch so
+that the partition's registers land on the top's. The partition pins
+therefore come about 58 ps later than in release 1.1, through about three more
+delay buffers a branch.
 The insertion from the top root is set by the top's own tree and does not
 change.
 
@@ -1083,7 +1092,8 @@ nominally on the rising edge. The constraint is an output delay of
 The 30 ps are met by hanging the divider, ``u_tx_clk_out`` and the 33 lane
 launch cells from the same last clock buffers and by matching the output
 paths, so that the non-common clock path, and with it the OCV, stays short.
-The ``tx_clk`` insertion delay is at most 420 ps.
+The ``tx_clk`` insertion delay is at most 420 ps, counted from the partition's
+``core_clk`` pin, where the divider's clock enters.
 
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
