@@ -758,12 +758,13 @@ The top reads the routed partition's mean ``core_clk`` latency
 (``build/link_port/clock_latency.txt``, 192.4 ps at SS in release 1.2 against
 250.5 ps in 1.1). That mean comes from the SDC's clock helper, from which
 sign-off's port budgets also count, and reads about 19 ps below the derated
-late arrivals of the table above. The top delays each partition branch so
-that the partition's registers land on the top's. The partition pins
-therefore come about 58 ps later than in release 1.1, through about three more
-delay buffers a branch.
-The insertion from the top root is set by the top's own tree and does not
-change.
+late arrivals of the table above. The farthest partition branch sets the
+pace: the nearer branches are delayed to it, and the top's own registers to
+the partitions' registers behind the pins. The pins therefore stay where they
+were (262.8 ps at SS on placement parasitics in both releases), and the top's
+registers, which follow the partitions' registers, take 6 delay buffers ahead
+of their tree in place of 9 (426.9 ps against 475.4 ps on placement
+parasitics). The insertion from the top root falls by the same 48 ps.
 
 Skew left at each level
 ~~~~~~~~~~~~~~~~~~~~~~~

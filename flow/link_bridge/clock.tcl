@@ -56,6 +56,7 @@ proc clock_prepare {} {
   $gate setPlacementStatus LOCKED
 
   set ::core_gated_registers [net_registers core_gated]
+  set ::core_free_registers [net_registers core_root]
   set ::hclk_registers [net_registers hclk_root]
   set ::srams [instances_of fakeregfile_128x64]
   set ::partitions [instances_of link_port]
@@ -299,6 +300,7 @@ proc clock_balance {} {
   set top [delay_loads $loads [list mean_clock_latency $::core_gated_registers] \
     [expr {$latest + $inner - $::top_tree_routing_ps}] $::clock_delay_buffer core_root_delay]
   puts [format "clock: partition pins at %.1f ps, partition trees %.1f ps, top registers at %.1f ps" $latest $inner $top]
+  retap_free_branch [expr {$top - $::free_branch_lead}]
 
   # with the delay chain in, the root mux drives two loads in place of three, which brought the partition pins 15 to
   # 20 ps earlier: each is delayed again to the top's registers less the partition's own tree
@@ -324,6 +326,55 @@ proc clock_balance {} {
   foreach inst $::released {
     $inst setDoNotTouch 1
   }
+}
+
+# The builder pads the tree of the free registers (run control, the request and reset synchronizers, some lockup
+# latches) with delay buffers until, by its own estimate, it matches the gated tree. Routed, its chain of ten
+# BUFx16f put these registers 25 to 54 ps after the top registers' mean at SS, the latest clock pins of the
+# hierarchy, and u_run_control/gate_q_reg 51 ps off the mean of the top's port registers (first build of run
+# release-1.2 at commit 50dc53a). Placement parasitics had put their mean 24 ps after the gated registers', and
+# routed it came 40 ps after, so the target lies this much ahead of the gated mean. The free tree's root is tapped
+# higher up that chain until the free registers' mean comes within half a buffer of the target, and the buffers
+# below the tap go.
+set free_branch_lead 20.0
+
+proc retap_free_branch {target} {
+  set block [ord::get_db_block]
+  set root [$block findInst clkbuf_regs_0_core_clk]
+  if {$root eq "NULL"} {
+    error "clock: no root of the free registers' tree"
+  }
+  set chain {}
+  foreach buffer [upstream_buffers [[$root findITerm A] getNet]] {
+    if {![string match delaybuf_* [$buffer getName]]} {
+      break
+    }
+    lappend chain $buffer
+  }
+  estimate_parasitics -placement
+  set before [mean_clock_latency $::core_free_registers]
+  set latency $before
+  set removed {}
+  foreach buffer $chain {
+    if {$latency <= $target + 9.0} {
+      break
+    }
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect [[$buffer findITerm A] getNet]
+    lappend removed $buffer
+    estimate_parasitics -placement
+    set latency [mean_clock_latency $::core_free_registers]
+  }
+  foreach buffer $removed {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock: free registers at %.1f ps, %.1f ps after %d of %d delay buffers went, target %.1f ps" \
+    $before $latency [llength $removed] [llength $chain] $target]
 }
 
 # latest falling-edge latency at the clock pins of some instances, in ps after core_clk falls
