@@ -301,6 +301,7 @@ proc clock_balance {} {
     [expr {$latest + $inner - $::top_tree_routing_ps}] $::clock_delay_buffer core_root_delay]
   puts [format "clock: partition pins at %.1f ps, partition trees %.1f ps, top registers at %.1f ps" $latest $inner $top]
   retap_free_branch [expr {$top - $::free_branch_lead}]
+  balance_free_leaves
 
   # with the delay chain in, the root mux drives two loads in place of three, which brought the partition pins 15 to
   # 20 ps earlier: each is delayed again to the top's registers less the partition's own tree
@@ -375,6 +376,37 @@ proc retap_free_branch {target} {
   estimate_parasitics -placement
   puts [format "clock: free registers at %.1f ps, %.1f ps after %d of %d delay buffers went, target %.1f ps" \
     $before $latency [llength $removed] [llength $chain] $target]
+}
+
+# Below the tap the free tree is not balanced. Its flops lie spread over the band, from run control's per-port
+# registers beside each partition to the synchronizers at the west edge, and the repair's wire buffers put the
+# west group 55 ps after the others: routed, u_run_control/up_ready_q[3]_reg was 65 ps before the mean of the top's
+# port registers at SS (sign-off's port skew, limit 50 ps), the earliest clock pin of the hierarchy (88.7 ps of
+# skew), and its neighbour core_run_q[3] missed hold into u_port3 by 10.6 ps in the shift mode (flat timing), all in
+# run release-1.2 at commit eb94ba9. Each leaf net of the free tree has its flops delayed to the latest free flop;
+# the lockup latches on those nets stay, since retap_lockups sets their falling edge.
+proc balance_free_leaves {} {
+  set latencies [clock_latencies]
+  set leaves {}
+  set latest 0.0
+  foreach inst $::core_free_registers {
+    if {[string match [regsub {x[0-9].*$} $::kit_lockup_low *] [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [string map {\\ {}} [$inst getName]]/CLK
+    if {![dict exists $latencies $pin]} {
+      error "clock: no clock arrival at $pin"
+    }
+    set latest [expr {max($latest, [dict get $latencies $pin])}]
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set index 0
+  dict for {net insts} $leaves {
+    set loads [lmap inst $insts {string cat [$inst getName] /CLK}]
+    delay_loads $loads [list mean_clock_latency $insts] $latest $::clock_delay_buffer core_free_leaf_delay_$index
+    incr index
+  }
+  puts [format "clock: free flops on %d leaf nets balanced to %.1f ps" [dict size $leaves] $latest]
 }
 
 # latest falling-edge latency at the clock pins of some instances, in ps after core_clk falls
@@ -470,4 +502,37 @@ proc clock_balance_shift {} {
       [$partition getName]_scan_clock_delay
   }
   puts [format "clock: shift mode, top registers at %.1f ps, partition trees %.1f ps" $top $inner]
+  delay_scan_enable_pins
+}
+
+# Each partition's scan_en pin stays on the scan_en port's root net, and its hold requirement in the partition's
+# view follows the partition's scan_clk pin at the end of the delay chain above. That chain grew by the partition
+# tree's 85 ps gain of release 1.2, and the routed u_port3/scan_en missed hold by 10.0 ps at SS in the shift mode
+# (sign-off, run release-1.2 at commit eb94ba9) where the repair sessions, on placement parasitics, had read it as
+# met with their 10 ps margin; u_port1 had +5.6 ps. The scan_in ports' paths, which end at the same pins' twins, were
+# misjudged the same way by 57 ps (flow/link_bridge/setup.tcl). Delay buffers go ahead of each scan_en pin until
+# its hold slack at SS, on placement parasitics, reaches this target in ps: the shift mode's setup on these paths
+# has over 600 ps to spare, and the functional mode holds scan_en at 0.
+set scan_enable_hold_target 40.0
+
+proc delay_scan_enable_pins {} {
+  set block [ord::get_db_block]
+  foreach partition [instances_of link_port] {
+    set name [$partition getName]
+    set pin $name/scan_en
+    set count 0
+    for {set round 0} {$round < 8} {incr round} {
+      estimate_parasitics -placement
+      set slack [get_property [get_pins $pin] slack_min]
+      if {$slack >= $::scan_enable_hold_target} {
+        break
+      }
+      lassign [net_driver_location [[$partition findITerm scan_en] getNet]] x y
+      insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $pin] \
+        -location [list [microns $x] [microns $y]] -buffer_name ${name}_scan_enable_delay_$count \
+        -net_name ${name}_scan_enable_delay_${count}_net
+      incr count
+    }
+    puts [format "clock: %s hold slack %.1f ps at SS after %d delay buffers" $pin $slack $count]
+  }
 }
