@@ -4,8 +4,10 @@ Design review
 Each row is a fault of the link bridge design that a concrete case showed before
 the RTL was written, with its severity, its fix and the test or run that covers
 it. Rows R1 to R11 were found in the first design, rows S1 to S6 in the design
-after those fixes, and rows T1 and T2 in the laid-out design. Every fix is part of the interface specification and the
-design specification.
+after those fixes, rows T1 and T2 in the laid-out design, and rows C1 to C11 in
+the clock plan of release 1.2 (``doc/spec.rst``, Clock budget), read against
+the requirements alone. Every fix is part of the interface specification and
+the design specification.
 
 Bench runs are runs of ``tb/link_bridge_tb.sv`` selected by ``+test=<name>``,
 the twelve listed in ``designs/link_bridge.json``, all of which pass. The
@@ -214,3 +216,96 @@ run by ``make model``.
        ``tests/cases/faults/tx_launch_reset.patch`` of ``signoff/link_port.toml``
        must fail it (20 checks: a lost credit bit 8 times, a wrong lower half on
        the lanes 6 times, the scoreboard 6 times).
+   * - C1
+     - The rebuilt top was expected to put about three more delay buffers on
+       each partition branch, each passing the falling edge 2 ps later. The
+       falling edge would then reach each partition pin 6 ps later against the
+       rising one than on release 1.1's top, and take the TX hold at SS from
+       +7.0 ps to about +1 ps before the trims are chosen again.
+     - serious
+     - None needed in the plan. The farthest branch sets the pace, so the
+       branches keep release 1.1's buffers and the top's own registers lose
+       three. The ECO stage chooses the trims again on the extracted top, with
+       setup counted 3 ps short.
+     - sign-off of ``link_bridge`` in run release-1.2: TX output setup and hold
+       at SS, TT and FF, passed at every corner through the views in run release-1.2 (the ECO's TX margins 5.9 to 7.4 ps at SS), in a top that sign-off fails on other checks
+   * - C2
+     - The trims' flavours move each partition's rising edge by up to 6.6 ps,
+       and the skew budget across the hierarchy does not count it: R on one
+       partition and SL on another add 9 ps to the 78 ps estimate.
+     - serious
+     - Skew across the hierarchy is measured after the ECO stage, on the
+       routed top.
+     - ``make clock-report`` in run release-1.2, 88.7 ps at SS and 71.8 ps at FF after the trims, against the target of 85 ps
+   * - C3
+     - The free branch's aim stood at 15 ps ahead in one section and 25 ps in
+       another, and the stage table put it 11.5 ps ahead. Aimed at 15 ps with
+       the routing drift seen, it lands 5 ps late and its latch 17 ps late,
+       which takes the hierarchy to 86 ps.
+     - serious
+     - One aim, 25 ps, stated with where it lands routed (5 ps ahead, its
+       latch 12 ps later).
+     - ``make clock-report`` on the routed partition: 47.0 ps at SS
+   * - C4
+     - Skew across the hierarchy, from the plan's own parts, is 80 ps and not
+       78 ps, every part rests on release 1.1's top, and no FF figure is given.
+     - minor
+     - Measured on the release 1.2 top at SS and FF. The first build of that
+       top read 110.7 ps at SS: the builder's delay chain put the top's free
+       registers 25 to 54 ps late. The top's free tree is now tapped higher up
+       that chain (``retap_free_branch`` in ``flow/link_bridge/clock.tcl``).
+     - ``make clock-report`` in runs release-1.2a and release-1.2, 110.7 ps and 88.7 ps at SS. In run release-1.2 the free tree was unbalanced below its root (409.5 to 465.4 ps); commit 7929129 balances its leaves, not yet built
+   * - C5
+     - The partition's own TX window is set by the lanes' spread and the launch
+       paths after the spine, which did not change, so its width stays about
+       41.8 ps at SS, and any shift lowers either hold at SS or setup at TT and
+       FF below release 1.1's.
+     - serious
+     - The forwarded clock's inverter and output buffer take the flavours that
+       centre the lanes across the corners. The window came out 0.9 ps
+       narrower than release 1.1's, so the shortfall is listed in
+       ``signoff/pending``.
+     - sign-off of ``link_port`` in run release-1.2: SS setup 22.55 ps, SS hold 18.42 ps, TT hold 36.71 ps, FF setup 18.77 ps, against release 1.1's 23.13, 18.73, 36.99 and 18.41 ps
+   * - C6
+     - The ECO's 3 ps setup allowance was measured with release 1.1's top and
+       trims only.
+     - minor
+     - Sign-off judges every corner of the rebuilt top.
+     - sign-off of ``link_bridge`` in run release-1.2
+   * - C7
+     - The rise and fall figures of the buffers did not agree from one section
+       to the next (2 to 4 ps a buffer and 10 to 16 ps over a dozen stages).
+     - minor
+     - Measured figures a cell (BUFx4f 18.2 and 20.3 ps, BUFx16f 19.0 and
+       21.7 ps at SS) and the measured result at the pins.
+     - ``doc/spec.rst``, Clock trees
+   * - C8
+     - The partition latency that the top reads (192.4 ps) and the stage
+       table's late, derated arrivals (212.4 ps) were given on different bases
+       without saying so.
+     - minor
+     - The basis of each is stated.
+     - ``doc/spec.rst``, Balance between the levels
+   * - C9
+     - Text of release 1.1 stood beside the new figures: the SLVT trunk
+       reasoned from 250 to 300 ps of partition latency, an RX insertion of
+       250 ps, a gate after every root mux although hclk has none, and a
+       ``tx_clk`` insertion limit with no point to count from.
+     - minor
+     - Both releases' figures are given, the gates are named, and the
+       ``tx_clk`` limit counts from the partition's ``core_clk`` pin.
+     - ``doc/spec.rst``, Clocking and Clock trees; ``make clock-report``
+   * - C10
+     - The plan gives no idle ratio for release 1.2, whose changed trees and
+       delay buffers on the ungated branches switch in the halted state.
+     - minor
+     - Measured on the routed levels.
+     - ``make idle-power`` in run release-1.2, 4.86% (2.050 of 42.213 mW, estimate)
+   * - C11
+     - The RX lane match is made against one clock edge, and a difference
+       between rising and falling edges along a chain of delay cells could use
+       part of the 60 ps.
+     - minor
+     - None needed: the lane table takes each capture register against its
+       own ``rx_clk`` edge, for both data transitions, at SS and FF.
+     - ``make lane-skew`` in run release-1.2, RX within 46.1 ps at SS and 19.5 ps at FF of the 60 ps limit

@@ -6,8 +6,13 @@ release 1.1, with a clock plan that wins back skew and TX-window margin
 (``doc/spec.rst``, Clock budget). The outlines, the limits and the function
 are those of release 1.1.
 
-Its figures come from run release-1.2: ``make -k signoff`` from a clean clone
-of commit 50dc53a with 8 threads, started at 05:58 UTC. RESULT_RUN
+Two full builds were run, each ``make -k signoff`` from a clean clone with 8
+threads. Run release-1.2a, at commit 50dc53a, was stopped in its own scripts
+after the top failed sign-off's ``clocks`` check. Run release-1.2, at commit
+eb94ba9, ran to the end; its figures stand below. In it the partition is signed
+off and the top is not: sign-off fails it on ``slack`` and ``clocks``. The
+fix of both (commit 7929129) has not yet been through a build, so release 1.2
+is not complete.
 
 RTL and bench
 -------------
@@ -165,4 +170,148 @@ centre moved 12.6 ps towards setup and the FF setup fell by 5.5 ps, which
 the forwarded clock's cells cannot bring back within every corner's figure
 of release 1.1.
 
-PARTITION_RESULTS
+Run release-1.2a
+----------------
+
+The top failed sign-off's ``clocks`` check: port skew 51.1 ps at SS, at
+``u_run_control/gate_q_reg``, against 50 ps. Skew across the hierarchy was
+110.7 ps at SS and 99.1 ps at FF. Cause: the tree builder padded the tree of
+the top's free registers (run control, the request and reset synchronizers) with
+a chain of ten BUFx16f until, by its placement estimate, it matched the gated
+tree. Routed, these registers came 25 to 54 ps after the top registers' mean,
+the latest clock pins of the hierarchy. Fix (commit eb94ba9): the free tree's
+root is tapped higher up that chain, aimed 20 ps ahead of the gated
+registers' mean (``retap_free_branch`` in ``flow/link_bridge/clock.tcl``).
+The partition was identical to trial 4.
+
+Run release-1.2
+---------------
+
+``make -k signoff`` at eb94ba9 from a clean clone, 8 threads, started at
+09:45 UTC. The partition's ``final.def`` equals trial 4's. The top's clock
+stage removed 3 of the 10 delay buffers (free registers 451.2 to 403.3 ps on
+placement parasitics, target 406.9 ps).
+
+.. code-block:: none
+
+   SIGNOFF PASS link_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF FAIL link_bridge (not signed off): 25 passed; failed: slack, clocks; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   fail hold/shift/SS: -0.010017 ns (at least 0), scan_en to u_port3/scan_en; 1 of 21193 endpoints miss, by 0.01002 ns in all
+   fail port_skew/func/SS/core_clk: 0.064555 ns (at most 0.05), u_run_control/up_ready_q[3]_reg/CLK at 0.3821, mean 0.4467; 7 of 19 port registers over
+
+``faults`` on the partition caught ``tx_launch_reset`` with 20 failed
+checks. ``electrical`` at the top is open on the link ports' ``tool:`` row,
+the same 272 ports as before: signoff 1.6d still takes a hardened partition's
+pin for logic on the release 1.2 top.
+
+Both failures have one cause each, read from the routed top:
+
+- Port skew. The retap put the free tree's mean where it was aimed, but that
+  tree is not balanced below its root. Flat timing at SS put the free flops
+  at 409.5 to 465.4 ps: run control's per-port registers beside the
+  partitions at 409.5 to 432.8 ps, and the group at the west edge (the
+  synchronizers, ``gate_q``, ``tick_q``), behind two wire buffers of the
+  repair, at 463.6 to 466.7 ps. The gated top registers' mean was 480.1 ps.
+  Sign-off's port registers are run control's eleven and the partitions'
+  entries, and the earliest, ``up_ready_q[3]``, lay 64.6 ps before their
+  mean. The same register set the hierarchy's earliest clock pin (88.7 ps
+  of skew against the target of 85).
+- Shift-mode hold at SS. Each partition's ``scan_en`` pin hangs on the port's
+  root net, and its hold requirement in the partition's view (176.5 ps)
+  follows the partition's ``scan_clk`` pin at the end of its delay chain. That
+  chain is some 85 ps longer than in release 1.1, since the partition's tree
+  is that much shorter. The repair sessions, on placement parasitics, read the
+  path as met with their 10 ps margin; routed, ``u_port3/scan_en`` missed by
+  10.0 ps and ``u_port1/scan_en`` had +5.6 ps. Flat timing failed the same
+  mode at SS by 10.6 ps, from ``u_run_control/core_run_q[3]_reg``, an early
+  free flop, into ``u_port3``.
+
+Fix, commit 7929129, not yet built: each leaf net of the free tree has its
+flops delayed to the latest free flop (``balance_free_leaves``), and each
+partition's ``scan_en`` pin gets delay buffers beside its driver until its hold
+slack at SS, on placement parasitics, reaches 40 ps
+(``delay_scan_enable_pins``). The estimate behind the first: on placement
+parasitics the west group read 455 ps and the early leaves 401 to 419 ps,
+about 2% under their routed flat figures. With every free flop near 455 ps
+there, the earliest routed clock pin of the hierarchy becomes the partitions'
+TX launch registers (413.8 ps), for about 84.4 ps of skew at SS. A trial of
+this commit from run release-1.2's placement was started and had not ended
+when this record was written.
+
+Before and after
+----------------
+
+Release 1.1 is run release-1.1 (commit 129170a, with the TX reset ECO);
+release 1.2 is run release-1.2 (commit eb94ba9). Timing is sign-off's unless
+marked; skew and insertion are the project's clock report (late arrivals,
+5% OCV).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - core_clk skew in the partition, SS / FF (ps)
+     - 75.4 to 75.9 / 42.3
+     - 46.9 to 47.0 / 27.1
+   * - core_clk insertion from the partition pin, SS / FF (ps)
+     - 301.8 / 164.5
+     - 216.0 to 216.5 / 121.2 to 121.4
+   * - core_clk skew across the hierarchy, SS / FF (ps)
+     - 97.6 / 80.0
+     - 88.7 / 71.8 (target 85: missed at SS)
+   * - core_clk insertion from the top pin, SS / FF (ps)
+     - 574.1 / 346.4
+     - 498.2 / 300.3
+   * - TX output at the top through the views, worst port (ps)
+     - hold +1.35 (SS), setup +1.8 (TT)
+     - passes at every corner; the ECO's TX margins 5.9 to 7.4 ps at SS
+   * - partition's own TX slack, SS setup / SS hold / TT hold / FF setup (ps)
+     - 23.13 / 18.73 / 36.99 / 18.41
+     - 22.55 / 18.42 / 36.71 / 18.77 (three below release 1.1)
+   * - lane table, worst offset, RX SS / FF, TX SS / FF (ps)
+     - 39.4 / 21.2, 17.0 / 12.1 (release 1.0)
+     - 46.1 / 19.5, 17.4 / 11.0 (limits 60 and 70)
+   * - worst setup, top (ps)
+     - +1.8 (TT, TX output), +5.6 on register paths (SS)
+     - +5.5 (SS)
+   * - worst hold, top (ps)
+     - +1.35 (SS, TX output), +6.8 on register paths (FF)
+     - -10.0 (SS, shift mode, ``u_port3/scan_en``)
+   * - flat timing, setup / hold (ps)
+     - +5.6 / +2.8 (release 1.0)
+     - +5.5 / -10.6 (shift mode, SS)
+   * - clock power at full load (mW)
+     - 15.209
+     - 14.847
+   * - standard-cell power, full load / idle (mW)
+     - 42.757 / 2.540 (5.94%)
+     - 42.213 / 2.050 (4.86%)
+   * - cells, both levels
+     - 106,388
+     - 105,627
+   * - utilization, partition / top
+     - 59.85% / 54.07%
+     - 59.31% / 54.09%
+
+The power figures include no SRAM power and rest on the SRAMs' typical-only
+model for the top's timing: they are estimates. Where release 1.1 has no
+figure of its own, the column gives release 1.0's from the README, since the
+TX reset ECO moved no other timing figure by more than 0.7 ps.
+
+Scan shift simulation passed at both levels (4 chains of 636 to 638 flops,
+8 chains of 2,087 to 2,093), the four-state simulation passed for the RTL and
+the netlist, the layout figures, the lane table, the idle ratio and the hand-off
+(18 files) passed. Flat timing and sign-off failed as above.
+
+Open in release 1.2 at this record:
+
+- the top is not signed off: ``slack`` and ``clocks`` fail in run
+  release-1.2, and their fix (7929129) awaits a full build;
+- skew across the hierarchy 88.7 ps at SS against the target of 85 ps;
+- the partition's own TX slack at SS setup, SS hold and TT hold lies 0.28 to
+  0.58 ps below release 1.1's (``signoff/pending``, key
+  ``link_port_tx_slack_vs_release_1_1``);
+- the ``tool:`` row of the link ports at the top.

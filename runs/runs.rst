@@ -374,6 +374,59 @@ Area is standard-cell area.
      - 0 (router); sign-off DRC and LVS pass
      - 12,744 a partition, 55,424 at the top
      - 1,948.5 a partition
+   * - partition clock trials 1 to 3 (``release-1.2.rst``)
+     - 96369bb with the clock edits of 6560065, then 6560065, then 6560065
+       with the free-branch buffers put back beside their muxes
+     - link_port
+     - clock tree, routing, views, sign-off's ``slack`` and ``clocks``: core_clk
+       skew 73.1, 52.0 and 56.8 ps at SS
+     - 0.0 (latch borrowing)
+     - 0.0
+     - +3.0, +0.9 and +1.7 ps FF (sign-off)
+     - 0 (global route)
+     - 0 (router)
+     - not kept
+     - not kept
+   * - partition clock trial 4 (``release-1.2.rst``)
+     - 50dc53a
+     - link_port
+     - as above: skew 47.0 ps at SS, repeated byte for byte by the release
+       builds
+     - 0.0 (latch borrowing)
+     - 0.0
+     - +3.6 ps FF (sign-off)
+     - 0 (global route)
+     - 0 (router)
+     - 12,592
+     - 1,930.3
+   * - release-1.2a, make -k signoff, clean checkout (``release-1.2.rst``)
+     - 50dc53a
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of both, stopped in the own scripts:
+       ``SIGNOFF FAIL link_bridge`` on ``clocks`` (port skew 51.1 ps), skew
+       across the hierarchy 110.7 ps at SS
+     - +6.5 (sign-off, top, FF, TX output); +7.0 on register paths (SS)
+     - 0.0
+     - +2.8 ps FF (sign-off, top)
+     - 0 (global route)
+     - 0 (router)
+     - 55,499 placed at the top
+     - 7,177.8 at the top
+   * - release-1.2, make -k signoff, clean checkout (``release-1.2.rst``)
+     - eb94ba9
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of both, every own script:
+       ``SIGNOFF PASS link_port``; ``SIGNOFF FAIL link_bridge`` on ``slack``
+       (hold -10.0 ps, shift, SS, scan_en to u_port3) and ``clocks`` (port
+       skew 64.6 ps); flat timing fails the shift mode at SS (-10.6 ps);
+       skew across the hierarchy 88.7 ps SS, 71.8 ps FF
+     - +5.5 (sign-off, top, SS)
+     - 0.0
+     - -10.0 ps SS shift (sign-off, top)
+     - 0 (global route)
+     - 0 (router)
+     - 105,627 cells in all
+     - 7,174.2 at the top
 
 Records:
 

@@ -67,44 +67,52 @@ ps and no power figure by more than 0.2% (run eco-tx-reset-1,
 | scan shift through every chain | pass | pass, 4 chains of 636 to 638 flops | pass, 8 chains of 2,087 to 2,093 flops through the partitions, routed netlists |
 | four-state reset simulation, RTL and synthesized netlist | no output unknown | - | pass, 16 of 16 outputs known |
 
+## Release 1.2 (in progress)
+
+Release 1.2 rebuilds both levels from RTL that carries the TX reset fix, with
+the clock plan of `doc/spec.rst` (Clock budget); `runs/release-1.2.rst`
+records each attempt. Run release-1.2, `make -k signoff` at commit eb94ba9
+from a clean clone with 8 threads, gave:
+
+- `SIGNOFF PASS link_port` (27 checks, the TX reset fault caught by 20
+  checks): core_clk skew 46.9 to 47.0 ps at SS (release 1.1: 75.9) and
+  27.1 ps at FF, insertion 216 ps at SS (301.8).
+- `SIGNOFF FAIL link_bridge` on `slack` (shift mode, SS: hold -10.0 ps at
+  `u_port3/scan_en`) and `clocks` (port skew 64.6 ps at
+  `u_run_control/up_ready_q[3]_reg`, limit 50), with `electrical` open on the
+  link ports' `tool:` row, seen again on this top. Flat timing fails the
+  shift mode at SS by 10.6 ps. Skew across the hierarchy is 88.7 ps at SS
+  (target 85) and 71.8 ps at FF. The TX outputs pass at every corner. The
+  idle ratio is 4.86%, clock power 14.85 mW and full-load standard-cell power
+  42.21 mW (estimates), against release 1.1's 5.94%, 15.21 and 42.76 mW.
+  The scan, four-state, lane-table, layout-figure and hand-off scripts pass.
+
+The cause of both top failures and their fix are in `runs/release-1.2.rst`.
+The fix is commit 7929129: the free tree's flops are balanced leaf by leaf,
+and each partition's `scan_en` pin is delayed to 40 ps of hold at SS. It has
+not been through a build yet, so no figure in this section comes from it.
+The partition's own TX slack lies up to 0.58 ps below release 1.1's, and is
+listed in `signoff/pending`. The Targets table below still gives release
+1.0's figures.
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with the TX reset ECO in the partitions: a core
-reset now completes a TX link cycle whose `tx_clk` rising edge has passed and
-suppresses one whose edge has not come, so the FPGA never receives a cut flit
-(`doc/interface.rst`, Requests that meet; `doc/design_review.rst`, T2). The
-checkout keeps the release 1.0 RTL, bench and flow, and `make` still builds
-the release 1.0 databases. The ECO is a script on the released partition
-database (`eco/tx_reset/`, `flow/eco/`): the patched RTL is synthesized again,
-the cones of the 33 lane launch registers are copied in, the dead gates are
-removed, and the new cells are placed and routed incrementally. It adds 36
-cells and removes 33 in each partition, and reroutes 111 nets. The top's
-database does not change, and its GDS is streamed again with the ECO'd
-partition. `runs/eco-tx-reset.rst` holds the failing bench run on the release
-1.0 RTL and the figures before and after.
+reset completes a TX link cycle whose `tx_clk` rising edge has passed and
+suppresses one whose edge has not come (`doc/design_review.rst`, T2). The ECO
+was a script on the released partition database, with the RTL and bench
+changes as patches; the top's database did not change. Its figures come from
+run release-1.1, `make -k signoff` at commit 129170a from a clean checkout
+with 8 threads (`runs/eco-tx-reset.rst`): `SIGNOFF PASS link_port_tx_reset`,
+and the top open on the `tool:` row alone. Release 1.1 is commit 92b11d9, and
+it rebuilds from there:
 
-Its figures come from run release-1.1, `make -k signoff` at commit 129170a
-from a clean checkout with 8 threads (3 hours 3 minutes, exit status 0). The
-run built release 1.0 again, byte for byte, then the ECO, whose databases and
-views are byte for byte those of run eco-tx-reset-1 in the release 1.0 build.
-Commits after 129170a change only documents and the comments of the ECO
-scripts, where one unused variable also went.
+    git checkout 92b11d9
+    make -k signoff NUM_THREADS=8
 
-| level | `signoff run --record` in the project's checkout |
-| --- | --- |
-| `link_port_tx_reset` | `SIGNOFF PASS link_port_tx_reset: 29 passed` (28 in the clean checkout of run release-1.1, where `lock` has nothing to compare; `--release`: `SIGNOFF PASS link_port_tx_reset: 30 passed`): `[frozen]` keeps ports, pins, pin order, outline, placement and the clock tree, the goals on the change pass, and the fault that undoes the fix fails the bench |
-| `link_bridge_tx_reset` | `SIGNOFF OPEN link_bridge_tx_reset (not signed off): 29 passed; open: electrical` (28 passed in run release-1.1), the link ports' `tool:` row of release 1.0; `[frozen]` finds no change in the top |
-
-Signed off: the ECO'd partition, `link_port_tx_reset`. Not signed off: the
-top, which stays open on the one `tool:` row. Core_clk skew across the
-hierarchy is 97.6 ps at SS after the ECO (98.0 ps in release 1.0), and 75.4
-to 75.9 ps inside the partitions (75.8 to 76.3). The TX window at the top's
-pins narrowed to +1.35 ps of hold (SS) and +1.8 ps of setup (TT). The scan
-shift, four-state, flat timing, lane table, clock report and idle ratio
-(5.94%) pass on the ECO'd layout; the per-lane table and idle ratio of
-release 1.1 are `runs/lane_skew_tx_reset.txt` and `runs/idle_power_tx_reset.txt`.
-`make handoff` takes the partition's views and the top's GDS from the ECO's
-build folders, and the manifest marks them `eco`.
+which builds release 1.0, then the ECO (`make eco-tx_reset` at that commit),
+and signs off all four configurations. From release 1.2 on the RTL carries the
+fix and the ECO stage is no longer part of the build.
 
 ## Release 1.0
 
@@ -250,8 +258,10 @@ Open:
 
 The RTL was frozen at commit ec34b7d, and the freeze is recorded in
 `runs/rtl-freeze.rst`. From there an RTL change needs a reason from a report,
-a review finding or a failing test; the two changes since (commits 422ad42 and
-526bcad) and their reasons stand in the same record.
+a review finding or a failing test. The two changes of release 1.0 (commits
+422ad42 and 526bcad) and their reasons stand in the same record. Release 1.2
+took in the TX reset fix of release 1.1, design review row T2, as its patch
+gave it (commit 96369bb).
 
 ## Building
 
@@ -265,8 +275,7 @@ also needs the Debian package `rumur`.
 | `make` | both levels through placement, databases under `build/<level>/` |
 | `make <level>-<stage>` | one stage and those before it: synth, scan, floorplan, pdn, global_place, place, cts, route, final (with the flavour-swap ECO ahead of it), gds |
 | `make link_port-views`, `make link_bridge-views` | a routed level's abstract LEF and one Liberty per corner, each written in a session of its own |
-| `make -k signoff` | every level from the committed files to GDS, `signoff run --record` at both levels, then the scan shift simulation of both levels, the four-state simulation, the measurement scripts and the idle power ratio; then the same for the TX reset ECO (`make signoff-tx_reset`), and the hand-off views |
-| `make eco-tx_reset` | the TX reset ECO: the patched RTL synthesized, the ECO stage on the released partition database, the partition's views and GDS, and the top's GDS with the ECO'd partition (`eco/tx_reset/eco.mk`) |
+| `make -k signoff` | every level from the committed files to GDS, `signoff run --record` at both levels, then the scan shift simulation of both levels, the four-state simulation, the measurement scripts, the idle power ratio and the hand-off views |
 | `make scan-sim LEVEL=<level>` | flushes a pattern through every scan chain of the routed netlist |
 | `make four-state` | Icarus simulation of the RTL and the synthesized netlist from an all-X start: no output unknown after reset |
 | `make flat-timing`, `make lane-skew`, `make clock-report`, `make layout-figures` | flat timing across the hierarchy, the per-lane skew table, clock insertion and skew, utilization, channels, SLVT share and routing layers |
@@ -279,7 +288,6 @@ also needs the Debian package `rumur`.
 
 The repository holds `rtl/` (common wrappers, `port/`, `top/`, the SRAM model),
 `tb/`, `model/`, `constraints/`, `flow/` (the Tcl flow library, the stages,
-per-level setup, floorplan and clock files, and the functional ECO in
-`flow/eco/`), `eco/` (each ECO's patches and make rules), `scripts/`, `designs/`,
+per-level setup, floorplan and clock files), `scripts/`, `designs/`,
 `signoff/`, `doc/` (specification, interface, integration notes, design
-review), `tests/cases/` and `runs/`.
+review), `tests/cases/` (with the faults that sign-off plants) and `runs/`.
