@@ -378,6 +378,11 @@ proc retap_free_branch {target} {
     $before $latency [llength $removed] [llength $chain] $target]
 }
 
+# scan lockup latch, any drive
+proc is_lockup {inst} {
+  string match [regsub {x[0-9].*$} $::kit_lockup_low *] [[$inst getMaster] getName]
+}
+
 # Below the tap the free tree is not balanced. Its flops lie spread over the band, from run control's per-port
 # registers beside each partition to the synchronizers at the west edge, and the repair's wire buffers put the
 # west group 55 ps after the others: routed, u_run_control/up_ready_q[3]_reg was 65 ps before the mean of the top's
@@ -390,7 +395,7 @@ proc balance_free_leaves {} {
   set leaves {}
   set latest 0.0
   foreach inst $::core_free_registers {
-    if {[string match [regsub {x[0-9].*$} $::kit_lockup_low *] [[$inst getMaster] getName]]} {
+    if {[is_lockup $inst]} {
       continue
     }
     set pin [string map {\\ {}} [$inst getName]]/CLK
@@ -429,7 +434,7 @@ proc retap_lockups {target} {
   set block [ord::get_db_block]
   set groups {}
   foreach inst [$block getInsts] {
-    if {![string match [regsub {x[0-9].*$} $::kit_lockup_low *] [[$inst getMaster] getName]]} {
+    if {![is_lockup $inst]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
@@ -516,22 +521,20 @@ proc clock_balance_shift {} {
 set scan_enable_hold_target 40.0
 
 proc delay_scan_enable_pins {} {
-  set block [ord::get_db_block]
   foreach partition [instances_of link_port] {
     set name [$partition getName]
     set pin $name/scan_en
     set count 0
-    for {set round 0} {$round < 8} {incr round} {
-      estimate_parasitics -placement
-      set slack [get_property [get_pins $pin] slack_min]
-      if {$slack >= $::scan_enable_hold_target} {
-        break
-      }
+    estimate_parasitics -placement
+    set slack [get_property [get_pins $pin] slack_min]
+    while {$slack < $::scan_enable_hold_target && $count < 8} {
       lassign [net_driver_location [[$partition findITerm scan_en] getNet]] x y
       insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $pin] \
         -location [list [microns $x] [microns $y]] -buffer_name ${name}_scan_enable_delay_$count \
         -net_name ${name}_scan_enable_delay_${count}_net
       incr count
+      estimate_parasitics -placement
+      set slack [get_property [get_pins $pin] slack_min]
     }
     puts [format "clock: %s hold slack %.1f ps at SS after %d delay buffers" $pin $slack $count]
   }
