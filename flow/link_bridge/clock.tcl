@@ -513,12 +513,13 @@ proc clock_balance_shift {} {
 # Each partition's scan_en pin stays on the scan_en port's root net, and its hold requirement in the partition's
 # view follows the partition's scan_clk pin at the end of the delay chain above. That chain grew by the partition
 # tree's 85 ps gain of release 1.2, and the routed u_port3/scan_en missed hold by 10.0 ps at SS in the shift mode
-# (sign-off, run release-1.2 at commit eb94ba9) where the repair sessions, on placement parasitics, had read it as
-# met with their 10 ps margin; u_port1 had +5.6 ps. The scan_in ports' paths, which end at the same pins' twins, were
-# misjudged the same way by 57 ps (flow/link_bridge/setup.tcl). Delay buffers go ahead of each scan_en pin until
-# its hold slack at SS, on placement parasitics, reaches this target in ps: the shift mode's setup on these paths
-# has over 600 ps to spare, and the functional mode holds scan_en at 0.
-set scan_enable_hold_target 40.0
+# (sign-off, run release-1.2 at commit eb94ba9). Delay buffers go ahead of each scan_en pin until its hold slack at
+# SS, on placement parasitics, reaches this target in ps. Placement parasitics misjudge these paths by 51 to 60 ps:
+# the reference register's clock comes 26 ps earlier routed, the partition's delay chain 11 ps later and the port's
+# wire 14 ps faster, so a target of 40 ps left u_port1 at +5.1 ps and u_port3 at -7.2 ps (run release-1.2b at
+# commit 42d16e0). The shift mode's setup on these paths has over 600 ps to spare, and the functional mode holds
+# scan_en at 0.
+set scan_enable_hold_target 100.0
 
 proc delay_scan_enable_pins {} {
   foreach partition [instances_of link_port] {
