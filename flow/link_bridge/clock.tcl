@@ -493,6 +493,15 @@ proc retap_lockups {target} {
   }
 }
 
+# The partitions' registers are aimed this many ps ahead of the top's mean in the shift mode. Placement parasitics
+# put the top's tree 24 ps (SS) and 30 ps (FF) later than extraction does, and the partitions' delay chains up to
+# 12 ps earlier, so aimed at the mean the partitions' registers came 44 ps after it at SS. Routed, the shift-mode
+# hold slack into the partitions was then 12.1 ps at SS and FF alike through the views, where flat timing charges
+# the partitions' own trees the derate and read -7.8 ps at SS (u_rb3/out_flit_q[60]_reg to u_port3), against 139 ps
+# (SS) and 28.8 ps (FF) on the paths out of them (run release-1.2b at commit 42d16e0). One delay buffer less moves
+# about 18 ps at SS and 10 ps at FF from the second group to the first.
+set shift_partition_lead 20.0
+
 # In the shift mode scan_clk reaches the top's registers through the root mux and the whole top tree, but each
 # partition's scan_clk pin straight from the port. Delay buffers ahead of each pin bring the partitions' registers
 # to the top's, as core_clk does in the functional mode; unbalanced, the hold repair of the shift mode added
@@ -503,8 +512,8 @@ proc clock_balance_shift {} {
   set inner [partition_latency]
   foreach partition [instances_of link_port] {
     set pin [$partition getName]/scan_clk
-    delay_loads [list $pin] [list pin_latency $pin] [expr {$top - $inner}] $::clock_delay_buffer \
-      [$partition getName]_scan_clock_delay
+    delay_loads [list $pin] [list pin_latency $pin] [expr {$top - $inner - $::shift_partition_lead}] \
+      $::clock_delay_buffer [$partition getName]_scan_clock_delay
   }
   puts [format "clock: shift mode, top registers at %.1f ps, partition trees %.1f ps" $top $inner]
   delay_scan_enable_pins
