@@ -658,7 +658,12 @@ about 20 ps of the midpoint.
 The shift mode needs two more balances at the top. The partitions' ``scan_clk``
 pins are driven from the port, while the top's registers take scan_clk through
 the root mux and the whole tree, so each partition's ``scan_clk`` pin gets delay
-buffers up to the top's registers, measured in a session with the shift SDC.
+buffers up to 20 ps before the top's registers' mean, measured in a session
+with the shift SDC. The 20 ps allow for placement parasitics, which put the
+top's tree 24 ps (SS) to 30 ps (FF) later than extraction does and the chains
+up to 12 ps earlier. Balanced on the mean itself, the routed partitions'
+registers lay 44 ps after the top's at SS, and flat timing missed hold into
+them by 7.8 ps (run release-1.2b).
 The hclk tree is delayed to the core tree's mean: the two are asynchronous in
 the functional mode, but both carry scan_clk in the shift mode, and the
 difference would otherwise be repaired as hold on the register handshake's
@@ -1204,7 +1209,11 @@ placement stage builds by location (``scan_enable_tree`` in
 ``flow/lib/scan.tcl``): groups of about 12 enables under a BUFx4f, and groups
 of 8 of those under a BUFx12f. The partitions' ``scan_en`` pins and the clock
 gates' test enables hang from the root of that tree, since each partition's
-own enable tree takes about 1 ns at SS.
+own enable tree takes about 1 ns at SS. In the shift mode the hold requirement
+at a partition's ``scan_en`` pin follows its ``scan_clk`` pin at the end of the
+delay chain, so the clock stage puts delay buffers ahead of each ``scan_en``
+pin until its hold slack at SS reaches 100 ps on placement parasitics. The
+routed slack was 51 to 60 ps below that estimate in run release-1.2b.
 
 Protocol models
 ---------------

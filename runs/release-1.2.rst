@@ -238,6 +238,66 @@ TX launch registers (413.8 ps), for about 84.4 ps of skew at SS. A trial of
 this commit from run release-1.2's placement was started and had not ended
 when this record was written.
 
+Run release-1.2b
+----------------
+
+``make -k signoff`` at 42d16e0, which carries the fix of 7929129, from a clean
+clone with 8 threads, 109 minutes. The partition's figures equal run
+release-1.2's. The top's clock stage balanced the free tree and delayed one
+``scan_en`` pin:
+
+.. code-block:: none
+
+   clock: free flops on 6 leaf nets balanced to 423.6 ps
+   clock: u_port1/scan_en hold slack 56.5 ps at SS after 0 delay buffers
+   clock: u_port3/scan_en hold slack 52.5 ps at SS after 1 delay buffers
+
+.. code-block:: none
+
+   SIGNOFF PASS link_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF FAIL link_bridge (not signed off): 26 passed; failed: slack; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   fail hold/shift/SS: -0.007228 ns (at least 0), scan_en to u_port3/scan_en; 1 of 21193 endpoints miss, by 0.007228 ns in all
+   link_bridge core_clk skew across the hierarchy           SS         84.0    100  pass
+   FAIL: hold scan_clk: 10 endpoints fail, worst -7.8 ps
+
+``clocks`` passes: port skew is 10.3 ps at SS (64.6 ps before) and 15.9 ps
+at FF, and skew across the hierarchy is 84.0 ps at SS, inside the target of
+85 ps, and 71.8 ps at FF. The TX outputs through the views keep +6.2 ps of
+hold (SS) and +6.1 ps of setup (FF) at their worst. Two shift-mode hold
+misses remain, both at SS and both into the partitions:
+
+- Sign-off: ``u_port3/scan_en`` at -7.2 ps and ``u_port1/scan_en`` at +5.1
+  ps, against the 52.5 and 56.5 ps that the clock stage read. Timed again in
+  OpenROAD, the clock stage's database and the routed one differ in three
+  places: the reference register's clock (``u_rb1/u_free0``) arrives 26 ps
+  earlier routed, the partition's ``scan_clk`` delay chain ends 11.5 ps later,
+  and the port's wire and its delay buffer are 14 ps faster.
+- Flat timing: ``u_rb3/out_flit_q[60]_reg`` to
+  ``u_port3/u_tx_queue/dn_flit_q[60]_reg`` at -7.8 ps, ten endpoints from
+  -7.8 to -1.8 ps, all from the release buffers' output registers into the
+  TX queues of ``u_port2`` and ``u_port3``. Through the views the same paths
+  hold +12.1 to +15.6 ps. Flat timing charges the partitions' own trees the
+  late derate and their input paths the early one, which the views do not,
+  and that accounts for the 17 to 20 ps between the two.
+
+The shift-mode balance lies behind both. Its delay chains bring each
+partition's registers to the mean of the top's registers, on placement
+parasitics. Routed, the top's registers came 24 ps earlier than estimated at
+SS (657.6 against 681.9 ps) and 30 ps at FF, while the chains came up to 12 ps
+later. The partitions' registers therefore lay 44 ps after the top's mean at
+SS. Through the views the worst shift-mode hold into the partitions was 12.1
+ps at SS and at FF, and out of them 139 ps at SS and 28.8 ps at FF.
+
+Fix, commits 368ef5f and 7459bf0: the ``scan_en`` target goes from 40 to 100
+ps on placement parasitics, which covers the 51 to 60 ps that those
+parasitics misjudge, and the partitions' shift-mode registers are aimed 20 ps
+ahead of the top's mean, one delay buffer less in each chain, which moves
+about 18 ps at SS and 10 ps at FF of hold slack from the paths out of the
+partitions to the paths into them. The mend of commit 72b2891 (the scan lockup
+test as one procedure, and a ``scan_en`` loop that prints the slack after its
+last buffer) rebuilt the top's clock stage from this run's placement into
+byte-identical databases.
+
 Before and after
 ----------------
 

@@ -427,6 +427,21 @@ Area is standard-cell area.
      - 0 (router)
      - 105,627 cells in all
      - 7,174.2 at the top
+   * - release-1.2b, make -k signoff, clean checkout (``release-1.2.rst``)
+     - 42d16e0
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of both, every own script:
+       ``SIGNOFF PASS link_port``; ``SIGNOFF FAIL link_bridge`` on ``slack``
+       alone (hold -7.2 ps, shift, SS, scan_en to u_port3); flat timing fails
+       the shift mode at SS (-7.8 ps into u_port3); skew across the hierarchy
+       84.0 ps SS, 71.8 ps FF; port skew 10.3 ps SS
+     - +5.5 (sign-off, top, SS)
+     - 0.0
+     - -7.2 ps SS shift (sign-off, top)
+     - 0 (global route)
+     - 0 (router)
+     - 105,631 cells in all, 55,463 placed at the top
+     - 7,174.5 at the top
 
 Records:
 

@@ -88,12 +88,18 @@ from a clean clone with 8 threads, gave:
   The scan, four-state, lane-table, layout-figure and hand-off scripts pass.
 
 The cause of both top failures and their fix are in `runs/release-1.2.rst`.
-The fix is commit 7929129: the free tree's flops are balanced leaf by leaf,
-and each partition's `scan_en` pin is delayed to 40 ps of hold at SS. It has
-not been through a build yet, so no figure in this section comes from it.
-The partition's own TX slack lies up to 0.58 ps below release 1.1's, and is
-listed in `signoff/pending`. The Targets table below still gives release
-1.0's figures.
+Run release-1.2b, the same build at commit 42d16e0 with that fix (commit
+7929129), gave `SIGNOFF PASS link_port` again and `SIGNOFF FAIL
+link_bridge` on `slack` alone: shift-mode hold -7.2 ps at SS at
+`u_port3/scan_en`. `clocks` passes there, with port skew 10.3 ps and skew
+across the hierarchy 84.0 ps at SS (target 85) and 71.8 ps at FF. The TX
+outputs keep +6.2 ps of hold (SS) and +6.1 ps of setup (FF) through the
+views. Flat timing fails the shift mode at SS by 7.8 ps into `u_port3`, and
+the other project scripts pass (idle ratio 4.94%). Commits 368ef5f and
+7459bf0 correct the shift-mode balance behind both misses and have not been
+through a full build yet. The partition's own TX slack lies up to 0.58 ps
+below release 1.1's, and is listed in `signoff/pending`. The Targets table
+below still gives release 1.0's figures.
 
 ## Release 1.1
 
