@@ -227,8 +227,8 @@ run by ``make model``.
        branches keep release 1.1's buffers and the top's own registers lose
        three. The ECO stage chooses the trims again on the extracted top, with
        setup counted 3 ps short.
-     - sign-off of ``link_bridge`` in run release-1.2: TX output setup and hold
-       at SS, TT and FF, passed at every corner through the views in run release-1.2 (the ECO's TX margins 5.9 to 7.4 ps at SS), in a top that sign-off fails on other checks
+     - sign-off of ``link_bridge`` in run release-1.2c: TX output setup and hold
+       at SS, TT and FF pass at every corner through the views, +6.1 ps of hold (SS) and +6.5 ps of setup (FF) at their worst (the ECO's TX margins 5.6 to 7.5 ps at SS)
    * - C2
      - The trims' flavours move each partition's rising edge by up to 6.6 ps,
        and the skew budget across the hierarchy does not count it: R on one
@@ -236,7 +236,7 @@ run by ``make model``.
      - serious
      - Skew across the hierarchy is measured after the ECO stage, on the
        routed top.
-     - ``make clock-report`` in run release-1.2, 88.7 ps at SS and 71.8 ps at FF after the trims, against the target of 85 ps
+     - ``make clock-report`` in run release-1.2c, 79.8 ps at SS and 68.1 ps at FF after the trims, against the target of 85 ps (88.7 ps at SS in run release-1.2)
    * - C3
      - The free branch's aim stood at 15 ps ahead in one section and 25 ps in
        another, and the stage table put it 11.5 ps ahead. Aimed at 15 ps with
@@ -254,7 +254,7 @@ run by ``make model``.
        top read 110.7 ps at SS: the builder's delay chain put the top's free
        registers 25 to 54 ps late. The top's free tree is now tapped higher up
        that chain (``retap_free_branch`` in ``flow/link_bridge/clock.tcl``).
-     - ``make clock-report`` in runs release-1.2a and release-1.2, 110.7 ps and 88.7 ps at SS. In run release-1.2 the free tree was unbalanced below its root (409.5 to 465.4 ps); commit 7929129 balances its leaves, not yet built
+     - ``make clock-report`` in runs release-1.2a, release-1.2, release-1.2b and release-1.2c: 110.7, 88.7, 84.0 and 79.8 ps at SS. In run release-1.2 the free tree was unbalanced below its root (409.5 to 465.4 ps); commit 7929129 balances its leaves, from run release-1.2b on
    * - C5
      - The partition's own TX window is set by the lanes' spread and the launch
        paths after the spine, which did not change, so its width stays about
@@ -265,13 +265,13 @@ run by ``make model``.
        centre the lanes across the corners. The window came out 0.9 ps
        narrower than release 1.1's, so the shortfall is listed in
        ``signoff/pending``.
-     - sign-off of ``link_port`` in run release-1.2: SS setup 22.55 ps, SS hold 18.42 ps, TT hold 36.71 ps, FF setup 18.77 ps, against release 1.1's 23.13, 18.73, 36.99 and 18.41 ps
+     - sign-off of ``link_port`` in runs release-1.2 to release-1.2c: SS setup 22.55 ps, SS hold 18.42 ps, TT hold 36.71 ps, FF setup 18.77 ps, against release 1.1's 23.13, 18.73, 36.99 and 18.41 ps
    * - C6
      - The ECO's 3 ps setup allowance was measured with release 1.1's top and
        trims only.
      - minor
      - Sign-off judges every corner of the rebuilt top.
-     - sign-off of ``link_bridge`` in run release-1.2
+     - sign-off of ``link_bridge`` in run release-1.2c, open only on the ``tool:`` row
    * - C7
      - The rise and fall figures of the buffers did not agree from one section
        to the next (2 to 4 ps a buffer and 10 to 16 ps over a dozen stages).
@@ -300,7 +300,7 @@ run by ``make model``.
        delay buffers on the ungated branches switch in the halted state.
      - minor
      - Measured on the routed levels.
-     - ``make idle-power`` in run release-1.2, 4.86% (2.050 of 42.213 mW, estimate)
+     - ``make idle-power`` in run release-1.2c, 4.93% (2.085 of 42.268 mW, estimate)
    * - C11
      - The RX lane match is made against one clock edge, and a difference
        between rising and falling edges along a chain of delay cells could use
@@ -308,4 +308,4 @@ run by ``make model``.
      - minor
      - None needed: the lane table takes each capture register against its
        own ``rx_clk`` edge, for both data transitions, at SS and FF.
-     - ``make lane-skew`` in run release-1.2, RX within 46.1 ps at SS and 19.5 ps at FF of the 60 ps limit
+     - ``make lane-skew`` in run release-1.2c, RX within 46.2 ps at SS and 19.5 ps at FF of the 60 ps limit

@@ -9,14 +9,13 @@ and registers are specified in the interface specification
 (``doc/spec.rst``).
 
 The outline of this release is 177.12 x 184.14 um for ``link_bridge`` and
-84.24 x 42.12 um for each ``link_port``. Release 1.1 is the layout of release
-1.0 with the TX reset ECO in the four partitions (``runs/eco-tx-reset.rst``):
-36 cells added and 33 removed in each, and the top's database unchanged.
-Measured figures below come from run release-1.0, the ``make -k signoff``
-build at commit 30f94ac (``runs/release-1.0.rst``, ``runs/signoff.csv``),
-unless another run is named. The ECO moves none of the timing figures by
-more than 0.7 ps and no power figure by more than 0.2%, as its record shows.
-Figures that rest on the SRAM's typical-only model are marked as estimates.
+84.24 x 42.12 um for each ``link_port``. Release 1.2 rebuilds both levels
+from RTL that carries the TX reset fix of release 1.1, with the clock plan of
+the design specification (Clock budget), at the same outlines. Measured
+figures below come from run release-1.2c, the ``make -k signoff`` build at
+commit 7459bf0 (``runs/release-1.2.rst``, ``runs/signoff.csv``), unless
+another run is named. Figures that rest on the SRAM's typical-only model are
+marked as estimates.
 
 Outline and placement
 ---------------------
@@ -189,8 +188,8 @@ Each functional clock enters through a root multiplexer beside its pin, which se
 ``core_clk`` pin from a branch of its own. The top delays each branch so that
 the partition's registers, which lie at the partition's own mean latency behind
 its pin, land with the top's registers. The clock stage reads that latency from
-the routed partition (``build/link_port/clock_latency.txt``, 250.5 ps at SS in
-run release-1.0), so a rebuilt partition needs a rebuilt top. An AND gate
+the routed partition (``build/link_port/clock_latency.txt``, 192.4 ps at SS in
+run release-1.2c), so a rebuilt partition needs a rebuilt top. An AND gate
 with its other inputs tied high ahead of each branch buffer trims the falling
 edge against the rising edge at the partition pin, and the ECO stage chooses
 its flavour on the routed layout. The ``hclk`` tree is delayed to the mean of
@@ -200,11 +199,11 @@ registers, since both carry ``scan_clk`` in the shift mode.
 Apart from the RX and TX lanes, the port budgets of both levels count from the
 mean clock arrival at the level's registers, not from the pin. A chip register that launches or captures
 an AHB or run-control signal must therefore be clocked in step with the
-block's registers. In the sign-off of run release-1.0 that mean lay 496.4 ps
-(SS), 366.8 ps (TT) and 295.1 ps (FF) behind the ``core_clk`` pin and 483.7 ps,
-351.3 ps and 274.5 ps behind the ``hclk`` pin.
+block's registers. In the sign-off of run release-1.2c that mean lay 446.3 ps
+(SS), 330.4 ps (TT) and 266.4 ps (FF) behind the ``core_clk`` pin and 431.5 ps,
+313.5 ps and 245.3 ps behind the ``hclk`` pin.
 
-.. list-table:: Clock trees, run release-1.0 (commit 30f94ac), SS with FF where given
+.. list-table:: Clock trees, run release-1.2c (commit 7459bf0), SS with FF where given
    :header-rows: 1
    :widths: 46 30 24
 
@@ -212,32 +211,32 @@ block's registers. In the sign-off of run release-1.0 that mean lay 496.4 ps
      - Measured
      - Limit
    * - ``core_clk`` insertion, top pin to the latest register
-     - 573.5 ps, FF 346.4 ps
+     - 498.6 ps, FF 300.2 ps
      - 600 ps
    * - ``core_clk`` skew across the hierarchy
-     - 98.0 ps, FF 80.5 ps
+     - 79.8 ps, FF 68.1 ps
      - 100 ps
    * - ``core_clk`` insertion inside each partition, from its pin
-     - 300.5 to 301.2 ps
+     - 216.0 to 216.5 ps
      - 350 ps
    * - ``core_clk`` skew inside each partition
-     - 75.8 to 76.3 ps
+     - 46.9 to 47.0 ps, FF 27.1 ps
      - 80 ps
    * - ``rx_clk`` insertion to the capture registers
-     - 308.2 to 309.6 ps
+     - 222.9 to 224.2 ps
      - 350 ps
    * - RX clock and data paths to each lane's capture registers
-     - within 39.4 ps, FF 21.2 ps
+     - within 46.2 ps, FF 19.5 ps
      - 60 ps
    * - RX capture-clock spread across a port's lanes
-     - 39.9 ps, FF 19.5 ps
+     - 10.5 ps, FF 5.1 ps
      - 80 ps
    * - ``tx_clk`` insertion, partition ``core_clk`` pin to its ``tx_clk``
        pin
-     - 354.7 to 355.4 ps
+     - 299.0 to 299.7 ps
      - 420 ps
    * - TX transitions from the midpoint between ``tx_clk`` edges
-     - within 17.0 ps, FF 12.1 ps
+     - within 17.5 ps, FF 10.6 ps
      - 70 ps
 
 Port timing budgets
@@ -331,16 +330,16 @@ capture and TX launch windows. The loads are 4 fF on the TX lanes and
 ``tx_clk`` and 2 fF on every other output. Clocks and RX lanes are driven by a
 ``BUFx4``, and every other input by a ``BUFx2``.
 
-In run release-1.0 every budget is met in both modes at SS, TT and FF. The
-partition reads setup 0.0 ps (latch borrowing) and hold +2.97 ps. The top,
-timed through the partitions' views, reads setup +2.2 ps and hold +1.4 ps
-(``runs/signoff.csv``). Flat timing across both levels reads setup +5.6 ps
-and hold +2.8 ps, and +13.2 ps of setup and +25.5 ps of hold on the TX lanes
+In run release-1.2c every budget is met in both modes at SS, TT and FF. The
+partition reads setup 0.0 ps (latch borrowing) and hold +3.6 ps. The top,
+timed through the partitions' views, reads setup +5.1 ps and hold +2.5 ps
+(``runs/signoff.csv``). Flat timing across both levels reads setup +5.1 ps
+and hold +2.5 ps, and +14.8 ps of setup and +24.6 ps of hold on the TX lanes
 at SS. Through the partitions' Liberty views, whose arcs from ``core_clk`` to
 ``tx_data`` and to ``tx_clk`` take the derate with no credit for the clock
-spine that they share, the TX lanes keep only 1.4 to 4.0 ps (ECO stage of the
-same run), so chip-level timing through the views shows the TX window about
-5 ps wide at SS.
+spine that they share, the TX lanes keep +6.1 ps of hold (SS) and +6.5 ps of
+setup (FF) at their worst, so chip-level timing through the views shows the
+TX window about 17 ps wide at SS (+6.1 ps of hold and +10.5 ps of setup).
 
 Reset connection and order
 --------------------------
@@ -400,7 +399,7 @@ SRAMs are joined from M5 onto their M4 pins.
 
 The IR-drop limit of 3% per rail is shared between the levels, because their
 drops add. The drop of the chip grid up to the M7 straps comes on top of it.
-The top's analysis counts each partition at its own 5.42 mW and each SRAM
+The top's analysis counts each partition at its own 5.30 mW and each SRAM
 at 2.5 mW above its typical-only model, so its figure is an estimate.
 
 .. list-table::
@@ -410,16 +409,16 @@ at 2.5 mW above its typical-only model, so its figure is an estimate.
    * - Level
      - Share
      - Drop counted
-     - Measured (static, VDD)
+     - Measured (static, worse rail)
    * - ``link_port``
      - 1.0%
      - its own grid, from its M5 supply pins to its cells
-     - 0.18% (sign-off of run release-1.0)
+     - 0.22%, VSS (sign-off of run release-1.2c)
    * - ``link_bridge``
      - 2.0%
      - from the M7 straps through M6 to the partitions' M5 pins, the top's
        cells and the SRAMs
-     - 1.29%, estimate (sign-off of run release-1.0)
+     - 1.29%, VSS, estimate (sign-off of run release-1.2c)
 
 Power was measured at TT with the routed netlists and extracted parasitics.
 Full load is the bench's workload window (1,725.5 to 6,325.5 ns), in which
@@ -428,7 +427,7 @@ window (6,858.5 to 8,858.5 ns) with 66 flits pending and the forwarded clocks
 running. All figures are estimates, because the SRAMs' power and the
 activity around them rest on the SRAM's typical-only model.
 
-.. list-table:: Power, run release-1.0 (commit 30f94ac), estimates
+.. list-table:: Power, run release-1.2c (commit 7459bf0), estimates
    :header-rows: 1
    :widths: 50 18 18 14
 
@@ -437,21 +436,21 @@ activity around them rest on the SRAM's typical-only model.
      - Idle
      - Source
    * - standard cells of both levels (``make idle-power``)
-     - 42.69 mW
-     - 2.53 mW (5.94%)
-     - ``runs/idle_power.txt``
+     - 42.27 mW
+     - 2.09 mW (4.93%)
+     - ``runs/idle_power_release_1.2.txt``
    * - whole block, SRAMs and partitions included (sign-off power check)
-     - 106.8 mW
+     - 106.4 mW
      - not measured
      - ``runs/signoff.csv``
    * - each partition
-     - 5.42 mW
+     - 5.30 mW
      - not measured
      - ``runs/signoff.csv``
    * - the top's own cells and SRAMs
-     - 85.1 mW
+     - 85.2 mW
      - not measured
-     - ``runs/release-1.0.rst``
+     - the row above it less the four partitions
 
 Sign-off counts each SRAM at 2.5 mW above its typical-only model in the
 second and fourth rows. The SRAM clocks are gated in the idle state. The

@@ -788,7 +788,9 @@ routed trunks to the east partitions came out about 15 ps earlier, and the
 delay-buffered branches of the west partitions about 15 ps later, than
 placement parasitics put them. The top's run-control registers reach 27 ps
 past the top registers' mean. With the partition of release 1.2 that gives
-about 78 ps at SS against the 85 ps target and the 100 ps limit.
+about 78 ps at SS against the 85 ps target and the 100 ps limit. The release
+build measured 79.8 ps at SS and 68.1 ps at FF (run release-1.2c), once the
+top's free flops were balanced leaf by leaf to their latest one.
 
 Latency budget
 --------------

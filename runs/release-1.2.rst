@@ -6,13 +6,13 @@ release 1.1, with a clock plan that wins back skew and TX-window margin
 (``doc/spec.rst``, Clock budget). The outlines, the limits and the function
 are those of release 1.1.
 
-Two full builds were run, each ``make -k signoff`` from a clean clone with 8
+Four full builds were run, each ``make -k signoff`` from a clean clone with 8
 threads. Run release-1.2a, at commit 50dc53a, was stopped in its own scripts
-after the top failed sign-off's ``clocks`` check. Run release-1.2, at commit
-eb94ba9, ran to the end; its figures stand below. In it the partition is signed
-off and the top is not: sign-off fails it on ``slack`` and ``clocks``. The
-fix of both (commit 7929129) has not yet been through a build, so release 1.2
-is not complete.
+after the top failed sign-off's ``clocks`` check. Runs release-1.2 (commit
+eb94ba9) and release-1.2b (commit 42d16e0) ran to the end and failed the top
+on ``slack`` and, in the first, ``clocks``. Run release-1.2c, at commit
+7459bf0, is the release: the partition is signed off, the top is open only on
+the link ports' ``tool:`` row, and every project script passes.
 
 RTL and bench
 -------------
@@ -298,80 +298,140 @@ test as one procedure, and a ``scan_en`` loop that prints the slack after its
 last buffer) rebuilt the top's clock stage from this run's placement into
 byte-identical databases.
 
+Run release-1.2c
+----------------
+
+``make -k signoff`` at 7459bf0 from a clean clone, 8 threads, 136
+minutes. The partition's figures again equal run release-1.2's. The top's
+clock stage aimed the shift-mode chains 20 ps lower and gave the ``scan_en``
+pins their delay buffers:
+
+.. code-block:: none
+
+   clock: u_port3_scan_clock_delay at 470.2 ps for a target of 471.1 ps after 21 delay buffers
+   clock: shift mode, top registers at 683.5 ps, partition trees 192.4 ps
+   clock: u_port1/scan_en hold slack 115.1 ps at SS after 2 delay buffers
+   clock: u_port3/scan_en hold slack 104.4 ps at SS after 3 delay buffers
+
+.. code-block:: none
+
+   SIGNOFF PASS link_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF OPEN link_bridge (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   flat_timing: func SS passes
+   flat_timing: shift SS passes
+   flat_timing: func FF passes
+   flat_timing: shift FF passes
+
+Routed, the ``scan_en`` pins keep 64.4 to 129.3 ps of hold at SS and at least
+57.3 ps at FF, and the worst shift-mode hold across the partition boundary in
+flat timing is +29.5 ps at SS (into ``u_port1``, -7.8 ps before) and +15.4 ps
+at FF (out of ``u_port2``, +3.0 ps into ``u_port2`` before). The lead costs
+the paths out of the partitions at FF, where the repair added 213 hold
+buffers more than in run release-1.2b (top utilization 54.18% against
+54.10%), and the TX outputs' shift-mode hold at FF, which fell from +15.2 to
++6.2 ps. Skew across the hierarchy came out at 79.8 ps at SS (84.0 ps in
+run release-1.2b). The cause of that difference was not traced. The top's
+routed database equals, byte for byte, that of a build from run
+release-1.2b's placement at the same commit, in which the slack, clock and
+flat-timing figures above were first read.
+
 Before and after
 ----------------
 
-Release 1.1 is run release-1.1 (commit 129170a, with the TX reset ECO);
-release 1.2 is run release-1.2 (commit eb94ba9). Timing is sign-off's unless
-marked; skew and insertion are the project's clock report (late arrivals,
-5% OCV).
+Release 1.1 is run release-1.1 (commit 129170a, with the TX reset ECO); the
+other columns are runs release-1.2 (commit eb94ba9) and release-1.2c (commit
+7459bf0). Timing is sign-off's unless marked; skew and insertion are the
+project's clock report (late arrivals, 5% OCV).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 37 21 21 21
 
    * - figure
      - release 1.1
-     - release 1.2
+     - run release-1.2
+     - run release-1.2c
    * - core_clk skew in the partition, SS / FF (ps)
      - 75.4 to 75.9 / 42.3
+     - 46.9 to 47.0 / 27.1
      - 46.9 to 47.0 / 27.1
    * - core_clk insertion from the partition pin, SS / FF (ps)
      - 301.8 / 164.5
      - 216.0 to 216.5 / 121.2 to 121.4
+     - 216.0 to 216.5 / 121.2 to 121.4
    * - core_clk skew across the hierarchy, SS / FF (ps)
      - 97.6 / 80.0
-     - 88.7 / 71.8 (target 85: missed at SS)
+     - 88.7 / 71.8
+     - 79.8 / 68.1
    * - core_clk insertion from the top pin, SS / FF (ps)
      - 574.1 / 346.4
      - 498.2 / 300.3
-   * - TX output at the top through the views, worst port (ps)
-     - hold +1.35 (SS), setup +1.8 (TT)
-     - passes at every corner; the ECO's TX margins 5.9 to 7.4 ps at SS
+     - 498.6 / 300.2
+   * - TX outputs at the top through the views, worst hold / worst setup (ps)
+     - +1.35 (SS) / +1.8 (TT)
+     - pass; the ECO's TX margins 5.9 to 7.4 ps at SS
+     - +6.1 (SS) / +6.5 (FF); the ECO's TX margins 5.6 to 7.5 ps at SS
    * - partition's own TX slack, SS setup / SS hold / TT hold / FF setup (ps)
      - 23.13 / 18.73 / 36.99 / 18.41
-     - 22.55 / 18.42 / 36.71 / 18.77 (three below release 1.1)
+     - 22.55 / 18.42 / 36.71 / 18.77
+     - 22.55 / 18.42 / 36.71 / 18.77
    * - lane table, worst offset, RX SS / FF, TX SS / FF (ps)
      - 39.4 / 21.2, 17.0 / 12.1 (release 1.0)
-     - 46.1 / 19.5, 17.4 / 11.0 (limits 60 and 70)
+     - 46.1 / 19.5, 17.4 / 11.0
+     - 46.2 / 19.5, 17.5 / 10.6
    * - worst setup, top (ps)
      - +1.8 (TT, TX output), +5.6 on register paths (SS)
      - +5.5 (SS)
+     - +5.1 (SS)
    * - worst hold, top (ps)
      - +1.35 (SS, TX output), +6.8 on register paths (FF)
      - -10.0 (SS, shift mode, ``u_port3/scan_en``)
+     - +2.5 (FF)
    * - flat timing, setup / hold (ps)
      - +5.6 / +2.8 (release 1.0)
      - +5.5 / -10.6 (shift mode, SS)
+     - +5.1 / +2.5
    * - clock power at full load (mW)
      - 15.209
      - 14.847
+     - 14.890
    * - standard-cell power, full load / idle (mW)
      - 42.757 / 2.540 (5.94%)
      - 42.213 / 2.050 (4.86%)
+     - 42.268 / 2.085 (4.93%)
    * - cells, both levels
      - 106,388
      - 105,627
+     - 105,844
    * - utilization, partition / top
      - 59.85% / 54.07%
      - 59.31% / 54.09%
+     - 59.31% / 54.18%
 
 The power figures include no SRAM power and rest on the SRAMs' typical-only
 model for the top's timing: they are estimates. Where release 1.1 has no
 figure of its own, the column gives release 1.0's from the README, since the
 TX reset ECO moved no other timing figure by more than 0.7 ps.
 
-Scan shift simulation passed at both levels (4 chains of 636 to 638 flops,
-8 chains of 2,087 to 2,093), the four-state simulation passed for the RTL and
-the netlist, the layout figures, the lane table, the idle ratio and the hand-off
-(18 files) passed. Flat timing and sign-off failed as above.
+In run release-1.2c the scan shift simulation passed at both levels (4
+chains of 636 to 638 flops, 8 chains of 2,087 to 2,093), and the four-state
+simulation (RTL and netlist), flat timing, the lane table, the clock report,
+the layout figures, the idle ratio and the hand-off (18 files)
+passed. Run again in the project's checkout on the same layout, with the
+lock compared, sign-off gave ``SIGNOFF PASS link_port: 28 passed`` and
+``SIGNOFF OPEN link_bridge (not signed off): 28 passed; open: electrical``,
+whose figures ``runs/signoff.csv`` holds. ``signoff run --release`` was not
+run.
 
-Open in release 1.2 at this record:
+Open in release 1.2:
 
-- the top is not signed off: ``slack`` and ``clocks`` fail in run
-  release-1.2, and their fix (7929129) awaits a full build;
-- skew across the hierarchy 88.7 ps at SS against the target of 85 ps;
+- the top is not signed off: the ``tool:`` row of the link ports, seen again
+  in every build of this record;
 - the partition's own TX slack at SS setup, SS hold and TT hold lies 0.28 to
   0.58 ps below release 1.1's (``signoff/pending``, key
   ``link_port_tx_slack_vs_release_1_1``);
-- the ``tool:`` row of the link ports at the top.
+- the 4.2 ps between the hierarchy skew of runs release-1.2b and
+  release-1.2c is not explained;
+- the shift-mode hold figures between the levels rest on a 20 ps lead and a
+  100 ps ``scan_en`` target, each chosen from the estimate errors of one
+  run; the TX outputs keep +6.2 ps of shift-mode hold at FF.

@@ -442,6 +442,20 @@ Area is standard-cell area.
      - 0 (router)
      - 105,631 cells in all, 55,463 placed at the top
      - 7,174.5 at the top
+   * - release-1.2c, make -k signoff, clean checkout (``release-1.2.rst``)
+     - 7459bf0
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of both, every own script passes:
+       ``SIGNOFF PASS link_port``; ``SIGNOFF OPEN link_bridge`` on the
+       ``tool:`` row alone; skew across the hierarchy 79.8 ps SS, 68.1 ps
+       FF; TX outputs at the top +6.1 ps hold (SS), +6.5 ps setup (FF)
+     - +5.1 (sign-off, top, SS)
+     - 0.0
+     - +2.5 ps FF (sign-off, top)
+     - 0 (global route)
+     - 0 (router)
+     - 105,844 cells in all, 55,676 placed at the top
+     - 7,190.2 at the top
 
 Records:
 
@@ -472,6 +486,9 @@ Records:
 * ``top-route.rst``: the top's clock tree and routing, the shift-mode balances
   between the levels and between hclk and core_clk, and the top's sign-off.
 * ``rtl-freeze.rst``: the RTL freeze, its last changes and the coverage at it.
+* ``release-1.2.rst``: release 1.2, the RTL with the TX reset fix, the
+  partition's clock trials, and runs release-1.2a to release-1.2c with the
+  causes and fixes of the top's failures.
 
 The 12-domain run's -680 ps path came from a working copy of the AHB slave that
 gated ``hreadyout`` with the raw ``hresetn``. That copy was never committed, and

@@ -10,96 +10,123 @@ TX queue and launch) around a `link_bridge` top with the crossbar, eight
 `fakeregfile_128x64` release-buffer SRAMs, 11 per-domain phase counters, four
 release schedulers and an AHB-Lite register block.
 
-![link_bridge routed at commit 30f94ac, M1 to M7, with the four partitions](runs/images/link_bridge_route.png)
+![link_bridge routed in run release-1.2c at commit 7459bf0, M1 to M7, with the four partitions](runs/images/link_bridge_route.png)
 
-Release 1.1 is release 1.0 with the TX reset ECO in the four partitions, so
-that a core reset never cuts a TX link cycle (`runs/eco-tx-reset.rst`).
-Release 1.0 is the layout that `make -k signoff` built from a clean checkout
-at commit 30f94ac (run release-1.0, `runs/release-1.0.rst`), at the outlines
-that the specified utilization gives: 84.24 x 42.12 um for the partition and
-177.12 x 184.14 um for the top. In both releases the partition is signed off
-(`SIGNOFF PASS link_port`, `SIGNOFF PASS link_port_tx_reset`). The top passes
-every sign-off check but one and is not signed off: it is open only on the
-link ports' `tool:` row in `signoff/pending`. Every project script passes on
-both layouts.
+Release 1.2 is the layout that `make -k signoff` built from a clean checkout
+at commit 7459bf0 (run release-1.2c, `runs/release-1.2.rst`). It rebuilds
+both levels from RTL that carries the TX reset fix of release 1.1, with the
+clock plan of `doc/spec.rst` (Clock budget), at the outlines that the
+specified utilization gives: 84.24 x 42.12 um for the partition and 177.12 x
+184.14 um for the top. The partition is signed off (`SIGNOFF PASS
+link_port`). The top passes every sign-off check but one and is not signed
+off: it is open only on the link ports' `tool:` row in `signoff/pending`.
+Every project script passes on that layout.
 
 ## Targets and results
 
-The figures are from run release-1.0 at commit 30f94ac: sign-off's runs of
+The figures are from run release-1.2c at commit 7459bf0: sign-off's runs of
 both levels and the scripts that `make -k signoff` runs on the same routed
-layout. `runs/signoff.csv` holds sign-off's recorded figures of that layout,
+layout. `runs/signoff.csv` holds sign-off's recorded figures of that layout
+(rows `link_port` and `link_bridge`; the `_tx_reset` rows are release 1.1's),
 judged again in the project's checkout with the locked limits compared, and
 `runs/runs.rst` lists every run. Timing is sign-off's: extracted parasitics,
 propagated clocks, 5% OCV, setup and hold at SS, TT and FF in both modes. At
 the top, sign-off times the partitions through their Liberty views, and
 `make flat-timing` reads both levels' netlists and parasitics. Figures that
 pass through the SRAMs rest on their typical-only model and are estimates.
-The TX reset ECO of release 1.1 takes the top's TX output slack to +1.8 ps of
-setup (TT) and +1.35 ps of hold (SS), and core_clk skew across the hierarchy
-to 97.6 ps (SS). It moves no other timing figure in the table by more than 0.7
-ps and no power figure by more than 0.2% (run eco-tx-reset-1,
-`runs/eco-tx-reset.rst`).
 
 | target | limit | link_port | link_bridge |
 | --- | --- | --- | --- |
 | flit interval, worst port and direction (bench `workload`) | 2.0 core cycles | 2.000 | 2.000 |
 | RX pins to release-buffer write (bench `stream_one_domain`) | 18 core cycles | 13 | 13 |
-| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +2.97 ps (FF), setup met (latch borrowing to 0.0) | pass: setup +2.2 ps (TT, TX output), +5.6 ps on register paths (SS); hold +1.4 ps (SS, TX output), +6.8 ps on register paths (FF, into an SRAM, estimate) |
-| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | - | pass: setup +5.6 ps (SS), hold +2.8 ps (FF) |
-| RX clock and data to each lane's capture flops | 60 ps | measured in each instance, next column | pass, 39.4 ps SS, 21.2 ps FF, all four instances |
-| RX capture-clock spread across a port's lanes | 80 ps | measured in each instance | pass, 39.9 ps SS, 19.5 ps FF |
-| TX transitions from the midpoint between tx_clk edges | 70 ps | measured in each instance | pass, 17.0 ps SS, 12.1 ps FF |
-| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 75.8 to 76.3 ps SS, 42.5 to 42.8 ps FF | pass, 98.0 ps SS, 80.5 ps FF across the hierarchy |
-| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 300.5 to 301.2 ps SS | pass, 573.5 ps SS from the top pin (346.4 ps FF) |
-| rx_clk insertion | 350 ps | 308.2 to 309.6 ps SS | (the partition's figure, in each instance) |
-| tx_clk insertion | 420 ps | 354.7 to 355.4 ps SS | (the partition's figure, in each instance) |
-| idle standard-cell power over full load, both levels | 15% | - | pass, 5.94% (2.534 of 42.688 mW, routed netlists of both levels, extracted parasitics) |
-| SLVT share of cells | 35% | 0.6% | 1.0% of all 106,388 cells of both levels |
-| utilization, as a target within one outline step | 60% / 54% | 59.85% (60 +-1.63) | pass, 54.07% (54 +-0.29) |
+| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +3.6 ps (FF), setup met (latch borrowing to 0.0) | pass: setup +5.1 ps (SS), +6.5 ps on the TX outputs (FF); hold +2.5 ps (FF), +6.1 ps on the TX outputs (SS) |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | - | pass: setup +5.1 ps (SS), hold +2.5 ps (FF) |
+| RX clock and data to each lane's capture flops | 60 ps | measured in each instance, next column | pass, 46.2 ps SS, 19.5 ps FF, all four instances |
+| RX capture-clock spread across a port's lanes | 80 ps | measured in each instance | pass, 10.5 ps SS, 5.1 ps FF |
+| TX transitions from the midpoint between tx_clk edges | 70 ps | measured in each instance | pass, 17.5 ps SS, 10.6 ps FF |
+| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 46.9 to 47.0 ps SS, 27.1 ps FF | pass, 79.8 ps SS, 68.1 ps FF across the hierarchy |
+| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 216.0 to 216.5 ps SS | pass, 498.6 ps SS from the top pin (300.2 ps FF) |
+| rx_clk insertion | 350 ps | 222.9 to 224.2 ps SS | (the partition's figure, in each instance) |
+| tx_clk insertion | 420 ps | 299.0 to 299.7 ps SS | (the partition's figure, in each instance) |
+| idle standard-cell power over full load, both levels | 15% | - | pass, 4.93% (2.085 of 42.268 mW, routed netlists of both levels, extracted parasitics) |
+| SLVT share of cells | 35% | counted with the top, next column | 1.1% of all 105,844 cells of both levels |
+| utilization, as a target within one outline step | 60% / 54% | 59.31% (60 +-1.61) | pass, 54.18% (54 +-0.29) |
 | die area (goals) | 3,550 / 32,650 um2 | 3,548.2 um2 (84.24 x 42.12 um) | 32,614.9 um2 (177.12 x 184.14 um) |
 | channels | 12 um | - | 6.05 um between partitions, 11.46 um in SRAM pairs |
 | routing layers | M1-M5 / M1-M7 | M2-M5 | M2-M7 |
-| IR drop | 1.0% / 2.0% | 0.18% | pass, 1.29% (estimate) |
+| IR drop | 1.0% / 2.0% | 0.22% | pass, 1.29% (estimate) |
 | DRC, LVS, router violations | none beyond a stock block | pass, 0 | pass, 0 |
-| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 12,741 | 55,424 (106,388 in all with the four partitions) |
+| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 12,542 | 55,676 (105,844 in all with the four partitions) |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all / control | 85% / 70% | 100% / 100% | 96.7% / 95% (29 of 30, 19 of 20) |
 | scan shift through every chain | pass | pass, 4 chains of 636 to 638 flops | pass, 8 chains of 2,087 to 2,093 flops through the partitions, routed netlists |
 | four-state reset simulation, RTL and synthesized netlist | no output unknown | - | pass, 16 of 16 outputs known |
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 rebuilds both levels from RTL that carries the TX reset fix, with
-the clock plan of `doc/spec.rst` (Clock budget); `runs/release-1.2.rst`
-records each attempt. Run release-1.2, `make -k signoff` at commit eb94ba9
-from a clean clone with 8 threads, gave:
+Release 1.2 rebuilds both levels from RTL that carries the TX reset fix of
+release 1.1 (design review row T2), with a clock plan that wins back the
+skew and TX-window margin that release 1.1 had nearly used up. The outlines,
+the limits and the function are those of release 1.1. Its figures come from
+run release-1.2c, `make -k signoff` at commit 7459bf0 from a clean clone with
+8 threads, 136 minutes (`runs/release-1.2.rst`). The commits after 7459bf0
+change only this file, `doc/`, `runs/` and the reason text of
+`signoff/pending`, so they build the same databases.
 
-- `SIGNOFF PASS link_port` (27 checks, the TX reset fault caught by 20
-  checks): core_clk skew 46.9 to 47.0 ps at SS (release 1.1: 75.9) and
-  27.1 ps at FF, insertion 216 ps at SS (301.8).
-- `SIGNOFF FAIL link_bridge` on `slack` (shift mode, SS: hold -10.0 ps at
-  `u_port3/scan_en`) and `clocks` (port skew 64.6 ps at
-  `u_run_control/up_ready_q[3]_reg`, limit 50), with `electrical` open on the
-  link ports' `tool:` row, seen again on this top. Flat timing fails the
-  shift mode at SS by 10.6 ps. Skew across the hierarchy is 88.7 ps at SS
-  (target 85) and 71.8 ps at FF. The TX outputs pass at every corner. The
-  idle ratio is 4.86%, clock power 14.85 mW and full-load standard-cell power
-  42.21 mW (estimates), against release 1.1's 5.94%, 15.21 and 42.76 mW.
-  The scan, four-state, lane-table, layout-figure and hand-off scripts pass.
+| level | `signoff run --record` in the clean clone | again in the checkout, lock compared |
+| --- | --- | --- |
+| `link_port` | `SIGNOFF PASS link_port: 27 passed`, the TX reset fault caught by 20 checks | `SIGNOFF PASS link_port: 28 passed` |
+| `link_bridge` | `SIGNOFF OPEN link_bridge (not signed off): 27 passed; open: electrical`, the link ports' `tool:` row | `SIGNOFF OPEN link_bridge (not signed off): 28 passed; open: electrical` |
 
-The cause of both top failures and their fix are in `runs/release-1.2.rst`.
-Run release-1.2b, the same build at commit 42d16e0 with that fix (commit
-7929129), gave `SIGNOFF PASS link_port` again and `SIGNOFF FAIL
-link_bridge` on `slack` alone: shift-mode hold -7.2 ps at SS at
-`u_port3/scan_en`. `clocks` passes there, with port skew 10.3 ps and skew
-across the hierarchy 84.0 ps at SS (target 85) and 71.8 ps at FF. The TX
-outputs keep +6.2 ps of hold (SS) and +6.1 ps of setup (FF) through the
-views. Flat timing fails the shift mode at SS by 7.8 ps into `u_port3`, and
-the other project scripts pass (idle ratio 4.94%). Commits 368ef5f and
-7459bf0 correct the shift-mode balance behind both misses and have not been
-through a full build yet. The partition's own TX slack lies up to 0.58 ps
-below release 1.1's, and is listed in `signoff/pending`. The Targets table
-below still gives release 1.0's figures.
+| figure (ps) | target | release 1.1 | release 1.2 |
+| --- | --- | --- | --- |
+| core_clk skew inside each partition, SS / FF | 70 | 75.9 / 42.3 | 47.0 / 27.1 |
+| core_clk skew across the hierarchy, SS / FF | 85 | 97.6 / 80.0 | 79.8 / 68.1 |
+| TX outputs at the top through the views, setup, SS / TT / FF | +5 | +1.8 at worst (TT) | +10.5 / +8.4 / +6.5 |
+| TX outputs at the top through the views, hold, SS / TT / FF | +5 | +1.35 at worst (SS) | +6.1 / +30.6 / +42.6 |
+| partition's own TX slack, SS setup / SS hold / TT hold / FF setup | release 1.1's | 23.13 / 18.73 / 36.99 / 18.41 | 22.55 / 18.42 / 36.71 / 18.77 |
+
+Every target of the release is met but the last: three of the partition's
+own TX figures lie 0.28 to 0.58 ps below release 1.1's, since the
+forwarded clock's cells that centre its window move it in steps of 2 to 8 ps.
+That miss stands in `signoff/pending` with its cause and the attempts made.
+Three earlier builds of the release failed and are recorded with their causes
+and fixes: release-1.2a (port skew at the top), release-1.2 (port skew, and
+shift-mode hold into a partition's `scan_en` pin) and release-1.2b (the same
+hold miss, and flat timing into the partitions in the shift mode, from a
+shift-mode balance that placement parasitics misjudged by 44 ps).
+
+## Hand-off
+
+Signed off: `link_port`, the partition, at every mode and corner. Not signed
+off: `link_bridge`, the top, which passes every check but `electrical`. That
+check stays open on one row of `signoff/pending`, and the one missed target of
+release 1.2 stands on a second:
+
+| pending row | figure | reason |
+| --- | --- | --- |
+| `link_bridge*:electrical:port_buffers` | 272 ports meet a partition pin with no top-level buffer | `tool:` sign-off takes a hardened partition's pin for logic. Each of the 272 link, forwarded-clock and RX-reset ports is wired from the die edge to the partition pin 1.08 um below it, and each has its own port buffer inside the partition at that edge, which the partition's sign-off finds. The partition's sign-off and the top's LVS stand in. |
+| `link_port_tx_slack_vs_release_1_1` | SS setup 22.55, SS hold 18.42, TT hold 36.71, FF setup 18.77 ps against release 1.1's 23.13, 18.73, 36.99 and 18.41 ps | The partition's TX window at SS is 0.9 ps narrower than release 1.1's, and the forwarded clock's cells that centre it move it in steps of 2 to 8 ps, so no choice keeps every side at release 1.1's. Four partition clock trials, the ECO's flavour centring and an all-SL launch were tried. |
+
+`make -k signoff` also writes the hand-off views. `make handoff` gathers
+them from the routed databases into `build/handoff/<level>/`, with
+`build/handoff/manifest.txt` naming each file's level, corner or mode and
+commit:
+
+| view | link_port | link_bridge |
+| --- | --- | --- |
+| GDS | `link_port.gds` | `link_bridge.gds` |
+| abstract LEF | `link_port.lef` | `link_bridge.lef` |
+| Liberty, SS, TT and FF, each written in a session of its own | `link_port_<corner>.lib` | `link_bridge_<corner>.lib` (estimate) |
+| routed netlist | `link_port.v` | `link_bridge.v` |
+| SPEF, one for all corners (the kit has one RC model) | `link_port.spef` | `link_bridge.spef` (estimate) |
+| SDC per mode | `link_port.func.sdc`, `link_port.shift.sdc` | `link_bridge.func.sdc`, `link_bridge.shift.sdc` |
+
+The per-lane skew table of all four instances (RX and TX, SS and FF) is in
+`runs/lane_skew_release_1.2.txt` and the idle power ratio in
+`runs/idle_power_release_1.2.txt`, both copied from run release-1.2c by `make
+release-tables` (release 1.0's and release 1.1's stand beside them).
+`doc/integration.rst` holds the integration notes.
 
 ## Release 1.1
 
@@ -135,57 +162,33 @@ and sign-off inputs, gave the same verdicts and byte-identical databases.
 | `link_port` | `SIGNOFF PASS link_port: 27 passed` | `SIGNOFF PASS link_port: 28 passed` |
 | `link_bridge` | `SIGNOFF OPEN link_bridge (not signed off): 28 passed; open: electrical` | `SIGNOFF FAIL link_bridge (not signed off): 29 passed; failed: electrical`, the same `tool:` row, which the release bars do not allow to stay open |
 
-Signed off: `link_port`, the partition, at every mode and corner. Not signed
-off: `link_bridge`, the top, which passes every check but `electrical`. That
-check stays open on one row of `signoff/pending`:
-
-| pending row | figure | reason |
-| --- | --- | --- |
-| `link_bridge*:electrical:port_buffers` | 272 ports meet a partition pin with no top-level buffer | `tool:` sign-off takes a hardened partition's pin for logic. Each of the 272 link, forwarded-clock and RX-reset ports is wired from the die edge to the partition pin 1.08 um below it, and each has its own port buffer inside the partition at that edge, which the partition's sign-off finds. The partition's sign-off and the top's LVS stand in. |
-
-`make -k signoff` also writes the hand-off views. `make handoff` gathers
-them from the routed databases into `build/handoff/<level>/`, with
-`build/handoff/manifest.txt` naming each file's level, corner or mode and
-commit:
-
-| view | link_port | link_bridge |
-| --- | --- | --- |
-| GDS | `link_port.gds` | `link_bridge.gds` |
-| abstract LEF | `link_port.lef` | `link_bridge.lef` |
-| Liberty, SS, TT and FF, each written in a session of its own | `link_port_<corner>.lib` | `link_bridge_<corner>.lib` (estimate) |
-| routed netlist | `link_port.v` | `link_bridge.v` |
-| SPEF, one for all corners (the kit has one RC model) | `link_port.spef` | `link_bridge.spef` (estimate) |
-| SDC per mode | `link_port.func.sdc`, `link_port.shift.sdc` | `link_bridge.func.sdc`, `link_bridge.shift.sdc` |
-
-The per-lane skew table of all four instances (RX and TX, SS and FF) is in
-`runs/lane_skew.txt` and the idle power ratio in `runs/idle_power.txt`, both
-copied from run release-1.0 by `make release-tables`. `doc/integration.rst`
-holds the integration notes.
-
 ## Closed and open
 
 Closed at this commit:
 - The outlines that the specified utilization gives, derived from the
   routed-to-synthesized area of the 525486d build (`doc/spec.rst`,
   Floorplan): 84.24 x 42.12 um (3,548.2 um2, goal 3,550) and 177.12 x
-  184.14 um (32,614.9 um2, goal 32,650), with routed utilization 59.85% and
-  54.07% against targets of 60% and 54%. Sign-off's `goals` check passes at
+  184.14 um (32,614.9 um2, goal 32,650), with routed utilization 59.31% and
+  54.18% against targets of 60% and 54% in release 1.2. Sign-off's `goals` check passes at
   both levels, and `make layout-figures` accepts only a figure within one
   outline step of its target.
-- The partition, `link_port`, from RTL to GDS by `make`, signed off
-  (`SIGNOFF PASS link_port`; `signoff run --release` passes too, 28
-  checks): setup and hold in both modes at SS, TT and FF with extracted
-  parasitics, DRC and LVS, IR drop 0.18%, 100% of the drawn mutants caught.
+- The partition, `link_port`, from RTL to GDS by `make`, signed off in
+  release 1.2 (`SIGNOFF PASS link_port`; in release 1.0 `signoff run
+  --release` passed too): setup and hold in both modes at SS, TT and FF with
+  extracted parasitics, DRC and LVS, IR drop 0.22%, 100% of the drawn
+  mutants caught, and the TX reset fault caught by 20 checks.
   Its placement density (0.63) spreads the cells over the whole core but the
   north-east corner under the TX pins, where the TX launch flops and spine
   stand (`runs/images/link_port_place.png`).
 - Hold at the top. The a013e7b layout missed it on the scan_in ports' paths
   into the partitions and at core_clk's register branch; the repair margins
-  of cf7fea5 and the scan_in port buffers of 3796303 mend both, and sign-off
-  and flat timing pass in both modes at SS and FF
-  (`runs/outline-closure.rst`).
-- At the top, every sign-off check but `electrical` passes at the new
-  outline: slack, DRC, LVS, IR drop (estimate), power, crossings, clocks,
+  of cf7fea5 and the scan_in port buffers of 3796303 mend both
+  (`runs/outline-closure.rst`). Release 1.2's shorter partition tree moved
+  the shift-mode balance between the levels, and the `scan_en` delay and the
+  20 ps lead of the partitions' shift-mode registers (commits 368ef5f and
+  7459bf0) close it again: sign-off and flat timing pass in both modes at SS
+  and FF (`runs/release-1.2.rst`).
+- At the top, every sign-off check but `electrical` passes in release 1.2: slack, DRC, LVS, IR drop (estimate), power, crossings, clocks,
   equivalence, gate-level simulation, mutants, levels and goals. The
   per-lane table of all four instances, the clock report, the layout
   figures, the idle ratio, the scan shift simulation, the four-state
@@ -220,20 +223,28 @@ Closed at this commit:
   at the partition (`SIGNOFF PASS link_port_tx_reset`, with `[frozen]`, goals
   on the size of the change and the undone fix as a fault), with the top's
   database unchanged (`runs/eco-tx-reset.rst`).
+- Release 1.2: the TX reset fix in the RTL and the bench, the reset sweep's
+  added checks each seen to fail on the undone fix, and the clock plan of
+  `doc/spec.rst` (Clock budget): core_clk skew 47.0 ps inside each partition
+  (target 70) and 79.8 ps across the hierarchy (target 85) at SS, and at
+  least +6.1 ps of hold and +6.5 ps of setup at the top's TX pins through the
+  views, at every corner (target +5).
 
 Open:
-- `link_bridge` and `link_bridge_tx_reset` are not signed off. The link ports' `tool:` row stays open:
-  the 272 link, forwarded-clock and RX-reset ports meet a partition pin with
-  no top-level buffer, and each has its own buffer inside the partition at
-  that edge. Sign-off takes the partition pin for logic, and signoff 1.6d
-  still does on the layout of 30f94ac, where it is the top's only open item.
-  The partition's sign-off and the top's LVS stand in for it.
-- Narrow margins: core_clk skew 98.0 ps across the hierarchy (limit 100)
-  and 76 ps inside each partition (limit 80), where the 525486d layout had
-  60.9 and 57 ps (97.6 and 75.9 ps after the TX reset ECO); the TX window
-  through the partitions' views holds +1.4 ps of hold and +2.2 ps of setup
-  at the ports (+1.35 and +1.8 ps after the ECO), which the ECO stage's
-  flavour trims set on each build.
+- `link_bridge` is not signed off in any release. The link ports' `tool:`
+  row stays open: the 272 link, forwarded-clock and RX-reset ports meet a
+  partition pin with no top-level buffer, and each has its own buffer inside
+  the partition at that edge. Sign-off takes the partition pin for logic, and
+  signoff 1.6d still does on the release 1.2 top (run release-1.2c), where
+  it is the top's only open item. The partition's sign-off and the top's LVS
+  stand in for it. `signoff run --release` was not run on release 1.2; on
+  release 1.0 it failed the top on this row alone.
+- The partition's own TX slack in release 1.2 lies 0.28 to 0.58 ps below
+  release 1.1's at SS setup, SS hold and TT hold (`signoff/pending`).
+- Shift-mode hold margins between the levels rest on placement estimates
+  that misjudge the two clock trees by 24 to 30 ps: in release 1.2 the
+  partitions' `scan_en` pins keep at least 57 ps, the paths into the partitions
+  29.5 ps (flat, SS) and the TX outputs in the shift mode +6.2 ps at FF.
 - The top's band leaves its corners empty at placement
   (`runs/images/link_bridge_place.png`): the placer packs at a density of
   0.65 over a 52% average. A density nearer the average, as the partition
@@ -251,10 +262,9 @@ Open:
 - The top's Liberty views in the release 1.1 hand-off are those written from
   its released database with the release 1.0 partition views; the ECO moved
   the partition's TX arcs by up to 0.7 ps, and they were not written again.
-- Builds repeat only at the same thread count; runs release-1.0 and
-  release-1.1 used 8.
+- Builds repeat only at the same thread count; every release run used 8.
 - The partition and the top are off their planned sizes (20,000 and
-  16,000): the partition places 12,741 cells and the top 55,424 (106,388 in
+  16,000): the partition places 12,542 cells and the top 55,676 (105,844 in
   all). The top's synthesized netlist stays inside 1.5 times its limits
   file, so the size check passes.
 - The SRAMs have only a typical-corner model, so timing through them, the
