@@ -420,8 +420,10 @@ the layout figures, the idle ratio and the hand-off (18 files)
 passed. Run again in the project's checkout on the same layout, with the
 lock compared, sign-off gave ``SIGNOFF PASS link_port: 28 passed`` and
 ``SIGNOFF OPEN link_bridge (not signed off): 28 passed; open: electrical``,
-whose figures ``runs/signoff.csv`` holds. ``signoff run --release`` was not
-run.
+whose figures ``runs/signoff.csv`` holds. ``signoff run --release`` on the
+same layout gave ``SIGNOFF PASS link_port: 29 passed`` and ``SIGNOFF FAIL
+link_bridge (not signed off): 29 passed; failed: electrical``, on the
+``tool:`` row that the release bars do not allow to stay open.
 
 Open in release 1.2:
 

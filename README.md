@@ -73,10 +73,10 @@ run release-1.2c, `make -k signoff` at commit 7459bf0 from a clean clone with
 change only this file, `doc/`, `runs/` and the reason text of
 `signoff/pending`, so they build the same databases.
 
-| level | `signoff run --record` in the clean clone | again in the checkout, lock compared |
-| --- | --- | --- |
-| `link_port` | `SIGNOFF PASS link_port: 27 passed`, the TX reset fault caught by 20 checks | `SIGNOFF PASS link_port: 28 passed` |
-| `link_bridge` | `SIGNOFF OPEN link_bridge (not signed off): 27 passed; open: electrical`, the link ports' `tool:` row | `SIGNOFF OPEN link_bridge (not signed off): 28 passed; open: electrical` |
+| level | `signoff run --record` in the clean clone | again in the checkout, lock compared | `signoff run --release` in the checkout |
+| --- | --- | --- | --- |
+| `link_port` | `SIGNOFF PASS link_port: 27 passed`, the TX reset fault caught by 20 checks | `SIGNOFF PASS link_port: 28 passed` | `SIGNOFF PASS link_port: 29 passed` |
+| `link_bridge` | `SIGNOFF OPEN link_bridge (not signed off): 27 passed; open: electrical`, the link ports' `tool:` row | `SIGNOFF OPEN link_bridge (not signed off): 28 passed; open: electrical` | `SIGNOFF FAIL link_bridge (not signed off): 29 passed; failed: electrical`, the same `tool:` row, which the release bars do not allow to stay open |
 
 | figure (ps) | target | release 1.1 | release 1.2 |
 | --- | --- | --- | --- |
@@ -237,8 +237,8 @@ Open:
   the partition at that edge. Sign-off takes the partition pin for logic, and
   signoff 1.6d still does on the release 1.2 top (run release-1.2c), where
   it is the top's only open item. The partition's sign-off and the top's LVS
-  stand in for it. `signoff run --release` was not run on release 1.2; on
-  release 1.0 it failed the top on this row alone.
+  stand in for it. `signoff run --release` fails the top on this row alone,
+  in release 1.2 as in release 1.0.
 - The partition's own TX slack in release 1.2 lies 0.28 to 0.58 ps below
   release 1.1's at SS setup, SS hold and TT hold (`signoff/pending`).
 - Shift-mode hold margins between the levels rest on placement estimates
