@@ -22,8 +22,10 @@ set synth_stubs [list $partition_dir/link_port_ports.v]
 # the clock tree and the SRAM hold buffers made them 1.039 times the synthesized cells and SRAMs in the build at
 # commit 525486d (9,524 against 9,166 um2). The word gates' own trees and delay buffers made them 1.067 times
 # (9,670 against 9,067 um2 after the clock stage, utilization 56.0%) in their first trial build, of which the
-# chain order by gate takes back about 1 point of hold buffers.
-set floorplan_utilization 0.510
+# chain order by gate takes back about 1 point of hold buffers. At 0.510 the band came out 97.74 um and the routed top
+# 54.31% (run release-1.3), 0.02 points over the outline step; 0.509 gives the next band step, 98.28 um, for about 54.0%
+# at the same routed area.
+set floorplan_utilization 0.509
 set floorplan_margin 1.08
 set partition_master link_port
 set partition_gap 6.0
@@ -89,6 +91,10 @@ set repair_input_hold_margins {scan_clk scan_in* 70}
 # the request and reset synchronizers and eight lockup latches, about 60 ps after the gated tree that launches
 # their scan and data inputs. Placement parasitics misjudge the two branches in opposite directions: at FF the
 # routed hold slack into these registers was 10 to 20 ps below the estimate, where elsewhere 99.9% of endpoints
-# lay within 11 ps of it, and u_run_control/halt_q_reg/SI missed by 1.3 ps at sign-off (same run). The SDC's 8 ps
-# and 15 ps more: root instance, uncertainty
-set repair_tree_hold_uncertainty {clkbuf_regs_0_core_clk 23}
+# lay within 11 ps of it, and u_run_control/halt_q_reg/SI missed by 1.3 ps at sign-off (same run). With the word
+# gates the gap is wider: on run release-1.3's placement with each SRAM on a clock buffer of its own (commit 63e8502),
+# run_tick into u_run_control/tick_q_reg read +29.6 ps in the last repair session (shift mode, FF), +6.4 ps on the
+# routed extraction and -0.7 ps at sign-off. From placement to extraction the ports' reference register came 37 ps
+# earlier and tick_q_reg 14 ps earlier, so the branch lies 23 ps further behind the mean once routed, and sign-off's
+# extraction took 7 ps more. The SDC's 8 ps and 32 ps more: root instance, uncertainty
+set repair_tree_hold_uncertainty {clkbuf_regs_0_core_clk 40}
