@@ -769,22 +769,37 @@ about 20 ps of the midpoint.
 
 The shift mode needs two more balances at the top. The partitions' ``scan_clk``
 pins are driven from the port, while the top's registers take scan_clk through
-the root mux and the whole tree, so each partition's ``scan_clk`` pin gets delay
-buffers up to 20 ps before the top's registers' mean, measured in a session
-with the shift SDC. The 20 ps allow for placement parasitics, which put the
-top's tree 24 ps (SS) to 30 ps (FF) later than extraction does and the chains
-up to 12 ps earlier. Balanced on the mean itself, the routed partitions'
-registers lay 44 ps after the top's at SS, and flat timing missed hold into
-them by 7.8 ps (run release-1.2b). The same 20 ps lead gave +29.5 ps into the
-partitions at SS and +6.2 ps on the TX outputs at FF in run release-1.2c, and
-+31.1 and -5.8 ps in the first trial build of the word gates, so the estimate's
-error moves by more than 10 ps from one tree to the next. The ECO stage
-therefore corrects each chain on the extracted layout, in its shift-mode
+the root mux and the whole tree, so each partition's ``scan_clk`` pin gets a
+chain of delay buffers that aims its registers a lead ahead of the top's
+registers' mean, measured at SS in a session with the shift SDC. Placement
+parasitics put the top's tree 24 ps (SS) to 30 ps (FF) later than extraction
+does and the chains up to 12 ps earlier; balanced on the mean itself, the
+routed partitions' registers lay 44 ps after the top's at SS, and flat timing
+missed hold into them by 7.8 ps (run release-1.2b).
+
+The chain's cell decides how the corners split the window between the levels.
+Up to run release-1.3 the chains were 15 to 21 BUFx4f in LVT with a lead of 20
+ps. Such a stage takes about 1.8 times as long at SS as at FF, the top's tree,
+whose trunk is SLVT, about 1.6 times and the partition's own tree about 2.1
+times, so the partitions' registers came late at SS and early at FF: the paths
+into the partitions had least hold at SS (-3.6 ps flat in run release-1.3) and
+the TX outputs and the paths out of the partitions least at FF. The chains are
+now BUFx12f in SLVT (1.68 times as long at SS as at FF, against 1.96 for BUFx4f
+in LVT), with a lead of 60 ps at SS, which keeps about the old position at FF
+and brings the partitions about 45 ps earlier at SS than the LVT chains did.
+
+The routed lead still moves by more than 10 ps from one tree to the next, so
+the ECO stage corrects each chain on the extracted layout, in its shift-mode
 session at FF: while the worse of the partition's TX outputs and the paths out
 of it keeps less than 8 ps of hold and less than the paths into it, one chain
-buffer after another steps from L to R, and the other way round from L to SL.
-A flavour swap changes no placement or wire, and a step that only moves the
-shortfall to the other side goes back.
+buffer after another steps one flavour slower, and the other way round one
+flavour faster (an SLVT chain can only step slower). A flavour swap changes no
+placement or wire, and a step that only moves the shortfall to the other side
+goes back. Flat timing reads the paths into a partition lower than its view
+does, about 10 ps at FF and 20 ps at SS, mostly the derate that flat timing puts
+on the partition's own tree and input paths and that the views' hold arcs do
+not carry; the balance does not yet allow for it.
+
 The hclk tree is delayed to the core tree's mean: the two are asynchronous in
 the functional mode, but both carry scan_clk in the shift mode, and the
 difference would otherwise be repaired as hold on the register handshake's

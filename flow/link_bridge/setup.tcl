@@ -22,10 +22,10 @@ set synth_stubs [list $partition_dir/link_port_ports.v]
 # the clock tree and the SRAM hold buffers made them 1.039 times the synthesized cells and SRAMs in the build at
 # commit 525486d (9,524 against 9,166 um2). The word gates' own trees and delay buffers made them 1.067 times
 # (9,670 against 9,067 um2 after the clock stage, utilization 56.0%) in their first trial build, of which the
-# chain order by gate takes back about 1 point of hold buffers. At 0.510 the band came out 97.74 um and the routed top
-# 54.31% (run release-1.3), 0.02 points over the outline step; 0.509 gives the next band step, 98.28 um, for about 54.0%
-# at the same routed area.
-set floorplan_utilization 0.509
+# chain order by gate takes back about 1 point of hold buffers. At 0.510 the band comes out 97.74 um, the largest
+# band step within the die-area goal of 32,650 um2 (177.12 x 184.14 um): the next step, 98.28 um at 0.509, made the
+# die 32,711 um2 and failed sign-off's goals (run release-1.3a at commit a410eaa).
+set floorplan_utilization 0.510
 set floorplan_margin 1.08
 set partition_master link_port
 set partition_gap 6.0

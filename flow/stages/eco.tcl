@@ -370,10 +370,11 @@ if {$corner eq "SS"} {
   set changes [swap_rounds [list -path_delay min -slack_max $hold_margin] $slower made_faster \
     [format "within %.1f ps of hold" $hold_margin]]
 
-  # Shift mode at the top: each partition's scan_clk delay chain was set on placement parasitics, 20 ps ahead of
-  # the top's registers, and routed that lead has come out 12 ps too large or 37 ps too small from one build to the
-  # next (the TX outputs' hold at FF from +15.2 to -5.8 ps, the paths into the partitions' at SS from -7.8 to
-  # +31.1). Here, on the extracted layout, the chain's buffers step one flavour slower, one buffer at a time, while
+  # Shift mode at the top: each partition's scan_clk delay chain is set on placement parasitics, a lead ahead of
+  # the top's registers (flow/link_bridge/clock.tcl), and with the LVT chains of release 1.3 and before that lead
+  # came out 12 ps too large or 37 ps too small from one build to the next (the TX outputs' hold at FF from +15.2 to
+  # -5.8 ps, the paths into the partitions' at SS from -7.8 to +31.1). Here, on the extracted layout, the chain's
+  # buffers step one flavour slower, one buffer at a time, while
   # the worse of the partition's TX outputs and the paths out of it keeps less than the target and less than the
   # paths into it, and one flavour faster the other way round. A step that would leave the shorter side shorter
   # goes back and ends the partition's steps.
