@@ -232,6 +232,87 @@ Three things are open at the top:
   registers directly, or its tree built with the gate's delay counted), which
   is not yet designed.
 
+Second round
+------------
+
+Three items stood open after run release-1.3: the clock slew, mended in the
+flow by commit 63e8502 but not yet built clean, the shift-mode hold miss of
+0.7 ps that the build with it showed at FF, and the top's utilization, 0.02
+points over its outline step. Each build below was judged by sign-off's
+``slack`` and ``clocks`` and by ``make flat-timing`` in the shift mode, each
+at 8 threads, unless the row says otherwise.
+
+The shift-mode miss at FF lies on ``run_tick`` into
+``u_run_control/tick_q_reg``, on the branch of the free registers. The last
+repair session read that path at +29.6 ps, the routed extraction at +6.4 ps
+and sign-off at -0.7 ps. From placement to extraction the ports' reference
+register came 37 ps earlier and ``tick_q_reg`` only 14 ps earlier, so the
+branch lay 23 ps further behind the mean once routed. Commit a410eaa raised
+the repair sessions' hold uncertainty on that branch from 23 to 40 ps, and
+took the top's band one step up (``floorplan_utilization`` 0.509) for the
+utilization.
+
+Trial A, commit a410eaa with the band of run release-1.3, from that run's
+placement (the fallback if the band step failed):
+
+.. code-block:: none
+
+   eco: u_port2 scan_clk chain, hold out -8.4 and in 42.1 ps before, 8.0 and 23.1 ps after
+   PASS  ... hold/shift/FF +1.9 ps (run_tick no longer among the worst)
+   FAIL  slack   hold/shift/SS: -0.000519 ns, u_rb2/out_flit_q[47]_reg/QN to u_port2/dn_flit[47]; 4 of 21573 endpoints miss
+   flat timing, shift SS: hold -21.6 ps on 100 endpoints (u_rb2/out_flit_q[47] into u_port2); shift FF: -1.3 ps on 3
+
+The hold miss at FF was gone, and ``clocks`` passed (the slew row then had
+nothing under it). The ECO's chain steps, which brought ``u_port2``'s TX
+outputs from -8.4 to +8.0 ps at FF, took 19 ps from the paths into that
+partition at FF and about three times as much at SS.
+
+Run release-1.3a, ``make -k signoff`` at a410eaa from a clean clone: the
+band of 98.28 um gave a die of 177.12 x 184.68 um, 32,711 um2, over the
+die-area goal of 32,650 um2, and sign-off's ``goals`` failed on it. The
+band of 97.74 um is the largest step within that goal. Its ``electrical``
+check also failed on slew: 63 pins over 320 ps at FF, the worst 362.8 ps, all
+on one placement buffer (``place6970``, BUFx10) that drove 93 loads. The run
+was stopped after the top's sign-off; the utilization it measured was 54.08%.
+
+Why the paths into the partitions lose most at SS: flat timing of run
+release-1.3 from ``u_rb3/out_flit_q[31]_reg`` to ``u_port3``'s
+``dn_flit_q[31]_reg`` put the capture clock 141.9 ps after the launch clock
+at SS and 41.2 ps after it at FF, while the data path took 142.7 and 71.6 ps.
+The launch clock crosses the top's tree, whose trunk is SLVT, and takes 1.6
+times as long at SS as at FF. The capture clock crosses the partition's
+``scan_clk`` delay chain, 15 to 21 BUFx4f in LVT (about 1.8 times), and the
+partition's own tree (2.1 times). The chain, set at SS, thus left the
+partitions late at SS and early at FF, and every ECO step that helped the TX
+outputs at FF cost the paths into the partition about three times as much at
+SS. A BUFx12f in SLVT takes 1.68 times as long at SS as at FF, against 1.96
+for BUFx4f in LVT and 2.18 in RVT (a chain of six stages into 3 fF, each corner's
+Liberty). On placement parasitics a chain of BUFx12f in SLVT with a lead of 60
+ps in place of 20 came to about the same place at FF (5 ps later on average)
+and 45 ps earlier at SS than the LVT chain.
+
+Trial B, that chain (commit d720c33's flow) on run release-1.3's placement
+and clock tree:
+
+.. code-block:: none
+
+   eco: u_port0 scan_clk chain, hold out 15.1 and in 41.7 ps before, 15.1 and 41.7 ps after
+   eco: u_port3 scan_clk chain, hold out 28.5 and in 12.2 ps before, 28.5 and 12.2 ps after
+   PASS  slack        42 of 42 items passed
+   flat timing, shift SS: hold +7.3 ps, the paths into the partitions +41.5 ps; shift FF: hold +2.0 ps (u_rb3/out_flit_q[44] into u_port3)
+   link_bridge utilization, cells, taps, SRAMs over core less partitions    54.26% 54.0+-0.29  pass
+
+Sign-off's worst top slack was +6.0 ps of setup (SS) and +2.1 ps of hold
+(FF); the TX outputs kept +49.2 ps of shift-mode hold at SS and +18.9 at FF.
+The shift FF repair of the clock stage added 1,028 hold buffers (1,138 in
+trial A), and the top's utilization came within its step. The ECO stepped no
+chain. The paths into ``u_port3`` at FF keep the least: +12.2 ps through the
+view and +2.0 ps flat. Flat timing charges the partition's own tree and input
+paths the 5% derate, which the view's hold arcs do not carry: at SS that was
+21 ps on ``dn_flit_q[31]`` in run release-1.3 (view +17.4 ps on the project's
+extraction, flat -3.6 ps), of which the derate on the partition's 251 ps of
+clock tree and 71 ps of input path makes about 16.
+
 Carried from release 1.2
 ------------------------
 

@@ -26,6 +26,7 @@ if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
 read_spef $spef
 
 set swaps_file $out_dir/eco_swaps.txt
+set slew_slack_file $out_dir/eco_slew_slack.txt
 set register_slack_file $out_dir/eco_register_slack.txt
 set faster {_R _L _L _SL}
 set slower {_SL _L _L _R}
@@ -172,6 +173,103 @@ proc balance_shift_chains {} {
     puts [format "eco: %s scan_clk chain, hold out %.1f and in %.1f ps before, %.1f and %.1f ps after" $name \
       {*}$before $out $in]
   }
+  return $changes
+}
+
+# the kit's Liberty gives every pin a max_transition of 320 ps at every corner
+set max_slew_ps 320.0
+set slew_margin 3.0
+set slew_fanout 16
+# a step from L to R adds some 3 to 6 ps to a small gate at SS
+set slew_setup_margin 20.0
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 1} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# a net's loads that a flavour step may slow: combinational cells, neither fixed nor kept, that drive a signal net
+proc slew_load_candidates {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock] || [$inst isDoNotTouch] || [$inst isFixed]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[flavour_step [$master getName] $::slower] ne "NULL" && [lsearch -exact $loads $inst] < 0} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+proc relieve_slew {} {
+  set ::slew_setup_slack {}
+  if {![file exists $::slew_slack_file]} {
+    error "eco: no $::slew_slack_file from the setup session"
+  }
+  set stream [open $::slew_slack_file]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] == 2} {
+      dict set ::slew_setup_slack [lindex $line 0] [lindex $line 1]
+    } elseif {$line ne ""} {
+      error "eco: unparsed line in $::slew_slack_file: $line"
+    }
+  }
+  close $stream
+  set changes {}
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < $::slew_fanout} {
+      continue
+    }
+    set worst [net_worst_slew $net]
+    if {$worst < $::max_slew_ps - $::slew_margin} {
+      continue
+    }
+    set before $worst
+    incr nets
+    # loads that may step: combinational, not fixed, with slew_setup_margin ps of setup slack at SS
+    set loads {}
+    foreach inst [slew_load_candidates $net] {
+      set name [$inst getName]
+      if {![dict exists $::slew_setup_slack $name]} {
+        error "eco: $name is not in the setup session's slew record"
+      }
+      if {[dict get $::slew_setup_slack $name] >= $::slew_setup_margin} {
+        lappend loads $inst
+      }
+    }
+    set stepped 0
+    foreach inst $loads {
+      if {$worst < $::max_slew_ps - $::slew_margin} {
+        break
+      }
+      lappend changes [swap $inst [flavour_step [[$inst getMaster] getName] $::slower]]
+      sta::arrivals_invalid
+      incr stepped
+      set worst [net_worst_slew $net]
+    }
+    puts [format "eco: %s slew %.1f ps before, %.1f ps after, %d of %d eligible loads stepped" [$net getName] \
+      $before $worst $stepped [llength $loads]]
+  }
+  puts "eco: $nets nets within $::slew_margin ps of the slew limit"
   return $changes
 }
 
@@ -350,6 +448,21 @@ if {$corner eq "SS"} {
     puts $stream [list [$inst getName] [format %.1f $out_slack] [format %.1f $in_slack]]
   }
   close $stream
+
+  # the setup slack at SS of each combinational load on a net of slew_fanout loads or more, for the slew relief of
+  # the FF sessions, which may step such a load one flavour slower only with slew_setup_margin ps to spare here
+  set stream [open $slew_slack_file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < $slew_fanout} {
+      continue
+    }
+    foreach inst [slew_load_candidates $net] {
+      set output [$inst getFirstOutput]
+      set out_pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+      puts $stream [list [$inst getName] [format %.1f [get_property $out_pin slack_max]]]
+    }
+  }
+  close $stream
 } else {
   # only cells that the setup session made faster go back, and none past the flavour that it found
   set original {}
@@ -369,6 +482,14 @@ if {$corner eq "SS"} {
   }
   set changes [swap_rounds [list -path_delay min -slack_max $hold_margin] $slower made_faster \
     [format "within %.1f ps of hold" $hold_margin]]
+
+  # Slew at FF, on the extracted layout. In run release-1.3b the routed net of a placement buffer with 59 loads
+  # (BUFx10 in SLVT) came to 320.1 ps of slew at one load at FF against the kit's 320 ps, where the same net with
+  # other wires read 306.5 ps in run release-1.3. A cell's input capacitance is lowest in R (OA211x2 at FF, pin C:
+  # R 0.447, L 0.468, SL 0.487 fF), so on such a net the loads step one flavour slower, one at a time,
+  # while the net's worst slew lies within slew_margin of the limit; a load steps only where its output kept
+  # slew_setup_margin ps of setup slack at SS in the setup session.
+  set changes [concat $changes [relieve_slew]]
 
   # Shift mode at the top: each partition's scan_clk delay chain is set on placement parasitics, a lead ahead of
   # the top's registers (flow/link_bridge/clock.tcl), and with the LVT chains of release 1.3 and before that lead
