@@ -313,6 +313,58 @@ paths the 5% derate, which the view's hold arcs do not carry: at SS that was
 extraction, flat -3.6 ps), of which the derate on the partition's 251 ps of
 clock tree and 71 ps of input path makes about 16.
 
+Run release-1.3b, ``make -k signoff`` at 2c35184 from a clean clone (the
+chains of trial B, the band of run release-1.3), repeated trial B's top
+byte for byte and passed every check but one: ``electrical`` found 320.1 ps
+of slew at FF on ``_81880_/C`` (limit 320), on ``net6550``, a BUFx10 placement
+buffer in SLVT with 59 loads. The same net read 306.5 ps in run release-1.3
+with other wires. An input pin's capacitance is lowest in R (OA211x2 pin C
+at FF: R 0.447, L 0.468, SL 0.487 fF), so commit 93aa726 has the ECO's FF
+sessions step the loads of a net whose slew lies within 3 ps of the limit one
+flavour slower, where their output kept 20 ps of setup slack at SS in the
+setup session:
+
+.. code-block:: none
+
+   eco: net6550 slew 320.1 ps before, 319.8 ps after, 4 of 4 eligible loads stepped
+
+Release build
+~~~~~~~~~~~~~
+
+Run release-1.3c, ``make -k signoff`` at 93aa726 from a clean clone, 8
+threads, exit 0. The partition rebuilt as in release 1.2; the top's
+databases up to routing equal run release-1.3b's.
+
+.. code-block:: none
+
+   SIGNOFF PASS link_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF OPEN link_bridge (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   flat_timing: func SS passes / shift SS passes / func FF passes / shift FF passes
+   link_bridge core_clk skew across the hierarchy           SS         92.1    100  pass
+   link_bridge earliest register clock pin                  SS        416.0         u_port2/u_tx_lane[32]/launch_q_reg/CLK
+   link_bridge latest register clock pin                    SS        508.2         gen_domain[6].u_phase/accumulator_q[15]_reg/CLK
+   link_bridge utilization, cells, taps, SRAMs over core less partitions    54.26% 54.0+-0.29  pass
+   load      1725.5    6325.5    34.682   13.405    5.304    5.314    5.329    5.330    13.074   37.7%   44.160    100.00%
+   idle over load, standard cells: 6.35% (limit 15.0%)
+
+``electrical`` is open only on the link ports' ``tool:`` row. Flat timing
+keeps setup +6.0 ps at SS and hold +2.1 ps (func, FF), +7.3 ps (shift, SS)
+and +2.0 ps (shift, FF, into ``u_port3``). Sign-off's worst top slack is +6.0
+ps of setup and +2.1 ps of hold; the TX outputs keep +10.5 / +8.2 / +6.3 ps of
+setup and +6.8 / +31.3 / +43.1 ps of hold at SS / TT / FF through the views,
+and +18.9 ps of shift-mode hold at FF. The lane table keeps RX within 46.3 ps
+(SS) and 19.6 ps (FF), TX within 16.8 and 10.7 ps. Placed cells are 104,266,
+54,098 at the top; SLVT is 1.7% of them. The scan shift simulation, the
+four-state simulation, the clock report and the hand-off (18 files) pass.
+The skew across the hierarchy, 92.1 ps at SS, misses its 85 ps target as in
+run release-1.3 and stays in ``signoff/pending``. The run's tables are
+``lane_skew_release_1.3c.txt``, ``idle_power_release_1.3c.txt`` and
+``power_breakdown_release_1.3c.txt``, its pictures
+``images/link_bridge_place_release_1.3c.png`` and
+``images/link_bridge_route_release_1.3c.png``. The before-and-after table
+below compares release 1.2 with run release-1.3; the release build differs
+from it in the figures above.
+
 Carried from release 1.2
 ------------------------
 
@@ -421,7 +473,7 @@ The scan shift simulation (4 and 8 chains), the four-state simulation, the
 lane table, the clock report, the idle ratio and the hand-off (18 files) pass
 on this layout; flat timing and the layout figures fail as above. The run's
 figures were not judged again in the checkout with the lock compared, and
-``runs/signoff.csv`` keeps release 1.2's, since release 1.3 is not a release.
+``runs/signoff.csv`` keeps release 1.2's.
 Layout pictures of this run are ``images/link_bridge_place_release_1.3.png``
 and ``images/link_bridge_route_release_1.3.png``; the partition's are release
 1.2's, whose database it equals.

@@ -499,6 +499,69 @@ Area is standard-cell area.
      - 0 (router)
      - 104,564 cells in all, 54,396 placed at the top
      - 7,211.8 at the top
+   * - release-1.3 trial A, a410eaa on run release-1.3's placement (``release-1.3.rst``)
+     - a410eaa, band of 2b6e570
+     - link_bridge
+     - routed, sign-off's ``slack`` and ``clocks``, flat shift timing: hold
+       -0.5 ps (shift, SS, into ``u_port2``), flat -21.6 ps SS
+     - +5.4 (sign-off, top, SS)
+     - 0.0
+     - -0.5 ps SS shift (sign-off, top)
+     - 0 (global route)
+     - not run
+     - 1,138 shift FF hold buffers at the clock stage
+     - not measured
+   * - release-1.3a, make -k signoff, clean checkout (``release-1.3.rst``)
+     - a410eaa
+     - link_port and link_bridge
+     - both levels to GDS and sign-off, stopped after it: ``goals`` fails
+       (die 32,711 um2, goal 32,650), ``electrical`` slew 362.8 ps at FF;
+       utilization 54.08%
+     - not read
+     - 0.0
+     - passes (sign-off, top)
+     - 0 (global route)
+     - 0 (router)
+     - not counted
+     - not measured
+   * - release-1.3 trial B, SLVT scan_clk chains (``release-1.3.rst``)
+     - flow of d720c33 on run release-1.3's placement
+     - link_bridge
+     - routed, sign-off's ``slack`` and ``clocks``, flat shift timing, layout
+       figures: all pass, utilization 54.26%
+     - +6.0 (sign-off, top, SS)
+     - 0.0
+     - +2.1 ps FF (sign-off, top)
+     - 0 (global route)
+     - not run
+     - 1,028 shift FF hold buffers at the clock stage
+     - not measured
+   * - release-1.3b, make -k signoff, clean checkout (``release-1.3.rst``)
+     - 2c35184
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of both: ``SIGNOFF FAIL link_bridge`` on
+       slew 320.1 ps at one pin at FF; every own script passes
+     - +6.0 (sign-off, top, SS)
+     - 0.0
+     - +2.1 ps FF (sign-off, top)
+     - 0 (global route)
+     - 0 (router)
+     - 104,266 cells in all, 54,098 placed at the top
+     - 7,202.9 at the top
+   * - release-1.3c, make -k signoff, clean checkout, the release build (``release-1.3.rst``)
+     - 93aa726
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of both, every own script:
+       ``SIGNOFF PASS link_port``; ``SIGNOFF OPEN link_bridge`` on the
+       ``tool:`` row; flat timing passes; skew across the hierarchy 92.1 ps
+       SS, 75.4 ps FF; 34.682 mW at full load; utilization 54.26%
+     - +6.0 (sign-off, top, SS)
+     - 0.0
+     - +2.1 ps FF (sign-off, top)
+     - 0 (global route)
+     - 0 (router)
+     - 104,266 cells in all, 54,098 placed at the top
+     - not read
 
 Records:
 
@@ -533,7 +596,8 @@ Records:
   partition's clock trials, and runs release-1.2a to release-1.2c with the
   causes and fixes of the top's failures.
 * ``release-1.3.rst``: release 1.3, the power breakdown of release 1.2, the
-  word-level clock gates, the trial builds of the top and run release-1.3.
+  word-level clock gates, the trial builds of the top, runs release-1.3 to
+  release-1.3c and the release build.
 
 The 12-domain run's -680 ps path came from a working copy of the AHB slave that
 gated ``hreadyout`` with the raw ``hresetn``. That copy was never committed, and

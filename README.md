@@ -10,7 +10,7 @@ TX queue and launch) around a `link_bridge` top with the crossbar, eight
 `fakeregfile_128x64` release-buffer SRAMs, 11 per-domain phase counters, four
 release schedulers and an AHB-Lite register block.
 
-![link_bridge routed in run release-1.2c at commit 7459bf0, M1 to M7, with the four partitions](runs/images/link_bridge_route.png)
+![link_bridge routed in run release-1.3c at commit 93aa726, M1 to M7, with the four partitions](runs/images/link_bridge_route_release_1.3c.png)
 
 Release 1.2 is the layout that `make -k signoff` built from a clean checkout
 at commit 7459bf0 (run release-1.2c, `runs/release-1.2.rst`). It rebuilds
@@ -22,11 +22,11 @@ link_port`). The top passes every sign-off check but one and is not signed
 off: it is open only on the link ports' `tool:` row in `signoff/pending`.
 Every project script passes on that layout.
 
-Release 1.3 (run release-1.3 at commit 2b6e570) puts the top's rarely loaded
-registers behind word-level clock gates and brings full-load power from
-42.268 to 34.610 mW, inside its 35.93 mW target, but is not signed off: the
-top fails sign-off's clock slew check on two pins, and flat timing, the skew
-across the hierarchy and the top's utilization miss their targets (Release
+Release 1.3 (run release-1.3c at commit 93aa726) puts the top's rarely
+loaded registers behind word-level clock gates and brings full-load power
+from 42.268 to 34.682 mW, inside its 35.93 mW target. Like release 1.2, the
+partition is signed off and the top is open only on the link ports' `tool:`
+row; the skew across the hierarchy misses its 85 ps target at SS (Release
 1.3 below). The table that follows is release 1.2's.
 
 ## Targets and results
@@ -73,60 +73,68 @@ pass through the SRAMs rest on their typical-only model and are estimates.
 
 Release 1.3 puts the top's rarely loaded registers behind 190 word-level clock
 gates (`doc/spec.rst`, Word-level clock gates) and keeps the partition of
-release 1.2. Its build is run release-1.3, `make -k signoff` at commit
-2b6e570 from a clean clone with 8 threads (`runs/release-1.3.rst`). It meets
-the power target and is not a release: the top fails sign-off's `clocks`
-check on two clock pins, flat timing fails the shift mode, and the skew
-across the hierarchy misses its target. Release 1.2 stays the signed-off
-layout until a build of release 1.3 closes these.
+release 1.2. Its build is run release-1.3c, `make -k signoff` at commit
+93aa726 from a clean clone with 8 threads (`runs/release-1.3.rst`). The
+partition is signed off (`SIGNOFF PASS link_port`, the database of release
+1.2); the top is open only on the link ports' `tool:` row, as in release 1.2.
+Full-load power falls from 42.268 to 34.682 mW, inside the 35.93 mW target.
+The skew across the hierarchy misses its 85 ps target at SS (92.1 ps,
+limit 100) and stays in `signoff/pending`.
 
-| figure | target | release 1.2 (run release-1.2c) | release 1.3 (run release-1.3) |
+| figure | target | release 1.2 (run release-1.2c) | release 1.3 (run release-1.3c) |
 | --- | --- | --- | --- |
-| full-load standard-cell power, both levels (estimate) | 35.93 mW | 42.268 mW | 34.610 mW (-18.1%) |
-| the top's share / each partition's | - | 20.974 / 5.31 to 5.34 mW | 13.331 / 5.31 to 5.33 mW |
-| clock power | - | 14.890 mW | 13.007 mW |
-| idle over full load | 15% | 4.93% | 6.19% |
+| full-load standard-cell power, both levels (estimate) | 35.93 mW | 42.268 mW | 34.682 mW (-17.9%) |
+| the top's share / each partition's | - | 20.974 / 5.31 to 5.34 mW | 13.405 / 5.30 to 5.33 mW |
+| clock power | - | 14.890 mW | 13.074 mW |
+| idle over full load | 15% | 4.93% | 6.35% |
 | word gates / registers behind them | - | 0 / 0 | 190 / 5,106 |
 | `SIGNOFF` link_port | PASS | PASS, 27 checks | PASS, 27 checks, the database of release 1.2 |
-| `SIGNOFF` link_bridge | open on the `tool:` row at most | OPEN on the `tool:` row | FAIL on `clocks` (70.1 ps of slew at 2 clock pins, TT, limit 60); `electrical` open on the `tool:` row; 26 checks pass |
-| flat timing, func and shift, SS and FF | pass | pass | func passes; shift fails, hold -3.6 ps (SS, into `u_port3`) and -1.4 ps (FF) |
-| core_clk skew across the hierarchy, SS / FF | 85 ps | 79.8 / 68.1 ps | 94.6 / 72.3 ps (missed at SS) |
-| core_clk insertion from the top pin, SS / FF | 600 ps | 498.6 / 300.2 ps | 509.1 / 301.1 ps |
-| TX outputs at the top through the views, setup SS / TT / FF | +5 ps | +10.5 / +8.4 / +6.5 | +10.7 / +8.0 / +6.2 |
-| TX outputs at the top through the views, hold SS / TT / FF | +5 ps | +6.1 / +30.6 / +42.6 | +7.0 / +31.0 / +43.6 |
-| TX outputs in the shift mode, hold at FF | 0 | +6.2 ps | +13.4 ps |
-| top sign-off, worst setup (SS) / hold (FF) | 0 | +5.1 / +2.5 ps | +6.9 / +1.0 ps (into an SRAM, estimate) |
-| placed cells, both levels (planned 96,000) | - | 105,844 | 104,564 |
+| `SIGNOFF` link_bridge | open on the `tool:` row at most | OPEN on the `tool:` row | OPEN on the `tool:` row; 27 checks pass |
+| flat timing, func and shift, SS and FF | pass | pass | pass: hold +7.3 ps shift SS, +2.0 ps shift FF, +2.1 ps func FF; setup +6.0 ps SS |
+| core_clk skew across the hierarchy, SS / FF | 85 ps | 79.8 / 68.1 ps | 92.1 / 75.4 ps (missed at SS) |
+| core_clk insertion from the top pin, SS / FF | 600 ps | 498.6 / 300.2 ps | 508.2 / 305.9 ps |
+| TX outputs at the top through the views, setup SS / TT / FF | +5 ps | +10.5 / +8.4 / +6.5 | +10.5 / +8.2 / +6.3 |
+| TX outputs at the top through the views, hold SS / TT / FF | +5 ps | +6.1 / +30.6 / +42.6 | +6.8 / +31.3 / +43.1 |
+| TX outputs in the shift mode, hold at FF | 0 | +6.2 ps | +18.9 ps |
+| top sign-off, worst setup (SS) / hold (FF) | 0 | +5.1 / +2.5 ps | +6.0 / +2.1 ps |
+| top utilization | 54% within one step (0.29) | 54.18% | 54.26% |
+| placed cells, both levels (planned 96,000) | - | 105,844 | 104,266 (54,098 at the top) |
 | outlines | - | 84.24 x 42.12 and 177.12 x 184.14 um | the same |
 
-Utilization is 59.31% in the partition and 54.31% at the top, against the
-top's target of 54% within one outline step (0.29 points): 0.02 points over,
-so `make layout-figures` fails on it. The band was sized at 0.510 from the
-first trial's area after its clock stage, and the balanced tree and the
-chain order ended a little larger. Every other project script passes on the
-layout of run release-1.3 but flat timing (below): the scan shift
-simulation of both levels, the four-state simulation of the RTL and the
-netlist, the lane table (RX within 46.2 ps at SS and 19.5 ps at FF, TX within
-16.6 and 10.8 ps), the clock report, the idle ratio and the hand-off.
+Every project script passes on the layout of run release-1.3c: flat timing
+in both modes at SS and FF, the scan shift simulation of both levels, the
+four-state simulation of the RTL and the netlist, the lane table (RX within 46.3 ps at SS and 19.6 ps at FF, TX within 16.8 and 10.7 ps),
+the clock report, the layout figures, the idle ratio and the hand-off.
 
-The partition's RTL, flow results and figures are those of release 1.2
-(`SIGNOFF PASS link_port`, core_clk skew 47.0 ps SS, its own TX slack equal
-to release 1.2's). What is open at the top, with its cause (the record gives
-the figures and the runs):
+What changed on the way from run release-1.3 (at 2b6e570, which failed the
+top's clock slew, flat timing in the shift mode and the top's utilization;
+the record gives the figures of each build):
 
-- `clocks`: two register clock pins at 70.1 ps of slew at TT (limit 60).
-  Most of the top's registers now sit behind word gates, so the gated tree's
-  own leaves lie sparse and wide, and the SRAM `u_rb1/u_ram1` shared a leaf
-  whose buffer stood at the SRAM's north end with registers on its west
-  side. Commit 63e8502 gives each SRAM a clock buffer of its own. A build
-  from run release-1.3's placement with it (8 threads) passes `clocks` and
-  misses shift-mode hold at FF by 0.7 ps on one path (`run_tick` into
-  `u_run_control/tick_q`); it has not been through a clean `make -k signoff`.
-- Flat timing in the shift mode and the skew across the hierarchy: the
-  registers behind some word gates still come up to 22 ps after the tree's
-  own, and the shift-mode balance between the levels has little room left on
-  either side. These need a change of the word gates' branches that is not
-  yet designed.
+- Each SRAM's clock pins hang on a BUFx16f of their own (commit 63e8502),
+  which cleared the 70.1 ps of clock slew at TT.
+- The repair sessions keep 40 ps of hold uncertainty, in place of 23, at the
+  registers of core_clk's free branch (commit a410eaa), whose routed clock
+  came 23 ps further behind the ports' reference than placement estimated.
+- Each partition's `scan_clk` delay chain is BUFx12f in SLVT with a 60 ps lead
+  (commit d720c33), in place of BUFx4f in LVT with 20 ps. The LVT chain took
+  longer at SS against the top's tree than at FF, so the paths into the
+  partitions lost most of their hold at SS (-3.6 ps flat in run release-1.3,
+  -21.6 ps in a trial build); with the SLVT chain flat timing keeps +7.3 ps
+  in the shift mode at SS and +2.0 ps at FF.
+- The ECO relieves slew at FF by stepping the loads of a net near the limit
+  to R, where setup at SS allows (commit 93aa726): in run release-1.3b at
+  2c35184 one net read 320.1 ps of slew at FF against 320, and 319.8 ps after
+  it.
+- The top's band stays at 97.74 um, the largest step within the die-area
+  goal: run release-1.3a at a410eaa took it one step up and failed sign-off's
+  `goals` (32,711 against 32,650 um2). With fewer hold buffers behind the
+  SLVT chains the top's utilization came within its step.
+
+Open in release 1.3: the skew across the hierarchy at SS (92.1 ps against 85,
+from `u_port2`'s TX launch spine at 416.0 ps to
+`gen_domain[6].u_phase/accumulator_q[15]` at 508.2 ps, behind a word gate whose
+registers come after the gated tree's own), the link ports' `tool:` row, and
+the partition's TX slack row of release 1.2 (Closed and open).
 
 Release 1.2 is commit 4afcfd8 and rebuilds from there:
 
@@ -305,35 +313,34 @@ Closed at this commit:
   (`make power-breakdown`, `runs/power_breakdown_release_1.2.txt`), reviewed
   as rows W1 to W4 of `doc/design_review.rst`. Run release-1.3 measures
   34.610 mW at full load against the 35.93 mW target (42.268 mW in release
-  1.2), an idle ratio of 6.19%, and at the top's TX pins at least +7.0 ps of
-  hold and +6.2 ps of setup at every corner through the views.
+  1.2), an idle ratio of 6.19%; run release-1.3c, the release build,
+  34.682 mW, 6.35%, and at the top's TX pins at least +6.8 ps of hold and
+  +6.3 ps of setup at every corner through the views, with the top open
+  only on the `tool:` row and every project script passing.
 
 Open:
-- Release 1.3 is not signed off (run release-1.3 at 2b6e570, `runs/release-1.3.rst`):
-  the top fails sign-off's `clocks` check on 70.1 ps of slew at two pins,
-  flat timing fails the shift mode (-3.6 ps SS, -1.4 ps FF), the skew across
-  the hierarchy is 94.6 ps at SS against 85, and the top's utilization
-  54.31% lies 0.02 points outside its outline step. Each stands in
-  `signoff/pending`. The slew fix (commit 63e8502) has passed `clocks` on a
-  build from that run's placement only, where it left a 0.7 ps hold miss in
-  the shift mode.
+- The skew across the hierarchy in release 1.3: 92.1 ps at SS against the
+  85 ps target (75.4 ps at FF, limit 100), run release-1.3c, from `u_port2`'s
+  TX launch spine to a register behind a late word gate. Three attempts on
+  the word gates' branches missed it (`signoff/pending`); a shallower branch
+  for the late gates is the next step.
 - `link_bridge` is not signed off in any release. The link ports' `tool:`
   row stays open: the 272 link, forwarded-clock and RX-reset ports meet a
   partition pin with no top-level buffer, and each has its own buffer inside
   the partition at that edge. Sign-off takes the partition pin for logic, and
-  signoff 1.6d still does on the release 1.2 top (run release-1.2c), where
-  it is the top's only open item. The partition's sign-off and the top's LVS
+  signoff 1.6d still does on the release 1.2 top (run release-1.2c) and on
+  the release 1.3 top (run release-1.3c), where it is the top's only open item. The partition's sign-off and the top's LVS
   stand in for it. `signoff run --release` fails the top on this row alone,
   in release 1.2 as in release 1.0.
 - The partition's own TX slack in release 1.2 lies 0.28 to 0.58 ps below
   release 1.1's at SS setup, SS hold and TT hold (`signoff/pending`).
 - Shift-mode hold margins between the levels rest on placement estimates
-  that misjudge the two clock trees by 24 to 30 ps: in release 1.2 the
-  partitions' `scan_en` pins keep at least 57 ps, the paths into the partitions
-  29.5 ps (flat, SS) and the TX outputs in the shift mode +6.2 ps at FF. From
-  release 1.3 the ECO stage corrects each partition's `scan_clk` chain on the
-  extracted layout (TX outputs +13.4 ps at FF in run release-1.3), but the
-  paths into the partitions then keep too little in flat timing.
+  that misjudge the two clock trees by 24 to 30 ps. In release 1.3 the
+  partitions' `scan_clk` chains are SLVT and the ECO corrects them on the
+  extracted layout; flat timing keeps +7.3 ps at SS and +2.0 ps at FF in the
+  shift mode (run release-1.3c), the FF figure on the paths into `u_port3`,
+  where flat timing reads about 10 ps below the view. The chain balance does
+  not yet allow for that difference.
 - The top's band leaves its corners empty at placement
   (`runs/images/link_bridge_place.png`): the placer packs at a density of
   0.65 over a 52% average. A density nearer the average, as the partition
