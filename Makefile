@@ -312,10 +312,11 @@ release-tables:
 	  echo "the first register of its level that it feeds. Power in mW, SRAMs left out."; echo; \
 	  cat $(POWER_BREAKDOWN_DIR)/power_breakdown.txt; } > $(POWER_BREAKDOWN_TABLE)
 
-# the test command of README.md: bench on RTL, the partition flow checks, early sign-off of both levels
+# the test command of README.md: bench on RTL, the partition's gate activity, the partition flow checks, early
+# sign-off of both levels
 SIGNOFF_OUT := build/ci
 .PHONY: check check-bench check-mutants check-coverage check-early model
-check: check-bench check-mutants check-coverage ci-flow check-early check-scan-plan
+check: check-bench check-gates check-mutants check-coverage ci-flow check-early check-scan-plan
 
 check-bench:
 	signoff run signoff/link_bridge.toml --only lock,design,bench --out $(SIGNOFF_OUT)/link_bridge_bench
@@ -339,6 +340,27 @@ check-scan-plan: build/link_port/5_global_place.odb build/link_bridge/1_synth.v
 
 model:
 	$(MAKE) -C model
+
+# edges of the partition's gated clocks in Icarus against training, fifo writes and queue pushes. The bench reaches
+# the gated nets by name, which the flattened design of sign-off's mutant runs lacks, so this run is kept apart.
+GATES_DIR ?= build/gates
+.PHONY: check-gates
+check-gates:
+	@for tool in tclsh iverilog vvp; do \
+	  command -v $$tool > /dev/null || { echo "check-gates: FAIL, $$tool not found"; exit 1; }; \
+	done
+	@mkdir -p $(GATES_DIR)
+	@echo 'source scripts/cell_models.tcl; if {[catch {cell_models $(GATES_DIR)/cells} message]} {puts $$message; exit 1}' | tclsh
+	@iverilog -g2012 -DGATE_ACTIVITY -s link_port_gate_tb -o $(GATES_DIR)/gates.vvp tests/bench/link_port_gate_tb.sv \
+	  $(PORT_RTL) $(GATES_DIR)/cells/*.v > $(GATES_DIR)/compile.log 2>&1 \
+	  || { grep -v sorry $(GATES_DIR)/compile.log | head -20; echo "check-gates: FAIL, Icarus cannot compile the bench"; exit 1; }
+	@vvp -n $(GATES_DIR)/gates.vvp +test=gate_activity > $(GATES_DIR)/gate_activity.log 2>&1; \
+	status=$$?; \
+	grep -E "CHECK FAIL|BENCH (PASS|FAIL)|ERROR|error" $(GATES_DIR)/gate_activity.log; \
+	if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $(GATES_DIR)/gate_activity.log \
+	  || grep -Eq "BENCH FAIL|ERROR|error" $(GATES_DIR)/gate_activity.log; then \
+	  echo "check-gates: FAIL, see $(GATES_DIR)/gate_activity.log"; exit 1; fi; \
+	echo "check-gates: PASS"
 
 # scan shift through every chain of a level, on its routed database once it exists
 scan_db = $(firstword $(wildcard build/$(1)/final.odb) build/$(1)/6_place.odb)

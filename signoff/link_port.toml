@@ -108,3 +108,13 @@ reason = "lockup latches that the flow puts where a scan chain changes clock roo
 [[fault]]
 patch = "tests/cases/faults/tx_launch_reset.patch"
 fails = "bench"
+
+# the status offsets against the trained skews in every core cycle, through retraining and each reset, and
+# flits held in a full rx fifo and a full tx queue
+[[extra_bench]]
+top = "link_port_gate_tb"
+files = ["tests/bench/link_port_gate_tb.sv"]
+inc = []
+defines = []
+plusargs = ["+test=status_retrain", "+test=status_resets", "+test=queues_full"]
+timescale = "1ns/1ps"

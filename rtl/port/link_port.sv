@@ -192,7 +192,8 @@ module link_port (
     .inconsistent   (inconsistent),
     .locked         (locked),
     .rx_enable      (rx_enable),
-    .lane_offset    (lane_offset)
+    .lane_offset    (lane_offset),
+    .test_enable    (scan_en)
   );
 
   rx_deskew u_rx_deskew (
@@ -232,7 +233,8 @@ module link_port (
     .read_reset_n    (read_reset_n),
     .read_enable     (fifo_read),
     .read_data       (fifo_data),
-    .not_empty       (fifo_not_empty)
+    .not_empty       (fifo_not_empty),
+    .test_enable     (scan_en)
   );
 
   rx_output u_rx_output (
@@ -256,20 +258,22 @@ module link_port (
     .pending        (status_pending),
     .st_rx_locked   (st_rx_locked),
     .st_rx_error    (st_rx_error),
-    .st_lane_offset (st_lane_offset)
+    .st_lane_offset (st_lane_offset),
+    .test_enable    (scan_en)
   );
 
   // tx path
   tx_queue u_tx_queue (
-    .clock      (core_gated),
-    .reset_n    (core_reset_n),
-    .dn_valid   (dn_valid),
-    .dn_flit    (dn_flit),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_flit  (head_flit),
-    .dn_credit  (dn_credit),
-    .busy       (queue_busy)
+    .clock       (core_gated),
+    .reset_n     (core_reset_n),
+    .dn_valid    (dn_valid),
+    .dn_flit     (dn_flit),
+    .pop         (pop),
+    .head_valid  (head_valid),
+    .head_flit   (head_flit),
+    .dn_credit   (dn_credit),
+    .busy        (queue_busy),
+    .test_enable (scan_en)
   );
 
   tx_gearbox u_tx_gearbox (

@@ -8,12 +8,15 @@ module link_status (
   output logic        pending,
   output logic        st_rx_locked,
   output logic [3:0]  st_rx_error,
-  output logic [65:0] st_lane_offset
+  output logic [65:0] st_lane_offset,
+  input  logic        test_enable
 );
 
   logic        locked_sync;
   logic        st_rx_locked_q;
   logic [65:0] st_lane_offset_q;
+  logic        offset_enable;
+  logic        offset_clock;
 
   sync_2ff #(
     .WIDTH (1)
@@ -42,8 +45,18 @@ module link_status (
     end
   end
 
-  // offsets are static on the rx side while locked; they are taken in the same edge as the locked flag
-  always_ff @(posedge gated_clock) begin
+  // Offsets are static on the rx side while locked. They are taken, or cleared, in the same edge as the locked
+  // flag, so their gate opens only for the edge that changes that flag.
+  assign offset_enable = !reset_n || pending;
+
+  clock_gate u_gate (
+    .clock       (gated_clock),
+    .enable      (offset_enable),
+    .test_enable (test_enable),
+    .gated_clock (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
     if (!reset_n) begin
       st_lane_offset_q <= '0;
     end else if (locked_sync) begin

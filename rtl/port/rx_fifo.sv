@@ -9,7 +9,8 @@ module rx_fifo (
   input  logic        read_reset_n,
   input  logic        read_enable,
   output logic [63:0] read_data,
-  output logic        not_empty
+  output logic        not_empty,
+  input  logic        test_enable
 );
 
   logic [15:0][63:0] entry_q;
@@ -22,6 +23,8 @@ module rx_fifo (
   logic [4:0]        read_binary_next;
   logic [15:0]       read_select_q;
   logic [4:0]        write_gray_read_side;
+  logic [15:0]       entry_enable;
+  logic [15:0]       entry_clock;
 
   // write side, gated rx_clk
   assign write_binary_next = write_binary_q + 5'd1;
@@ -36,13 +39,21 @@ module rx_fifo (
     end
   end
 
-  // entries have no reset: a write-side reset must not change an entry that the read side may be reading
-  // in the same moment, since the two sides leave an rx reset at different times
-  always_ff @(posedge write_clock) begin
-    for (int index = 0; index < 16; index++) begin
-      if (write_enable && (write_binary_q[3:0] == index[3:0])) begin
-        entry_q[index] <= write_data;
-      end
+  // One gate per entry, since an entry loads once in 16 writes. Entries have no reset, and their gates take no
+  // reset term: a write-side reset must not change an entry that the read side may be reading in the same moment,
+  // since the two sides leave an rx reset at different times.
+  for (genvar index = 0; index < 16; index++) begin : gen_entry
+    assign entry_enable[index] = write_enable && (write_binary_q[3:0] == 4'(index));
+
+    clock_gate u_gate (
+      .clock       (write_clock),
+      .enable      (entry_enable[index]),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock[index])
+    );
+
+    always_ff @(posedge entry_clock[index]) begin
+      entry_q[index] <= write_data;
     end
   end
 

@@ -10,7 +10,8 @@ module rx_training (
   output logic        inconsistent,
   output logic        locked,
   output logic        rx_enable,
-  output logic [65:0] lane_offset
+  output logic [65:0] lane_offset,
+  input  logic        test_enable
 );
 
   logic             training_q;
@@ -45,6 +46,8 @@ module rx_training (
   logic             rx_enable_q;
   logic [1:0]       enable_wait_q;
   logic [32:0][1:0] lane_offset_q;
+  logic             search_enable;
+  logic             search_clock;
 
   assign training_entry = train_request && !training_q;
   assign training_exit = !train_request && training_q;
@@ -57,6 +60,17 @@ module rx_training (
       training_q <= train_request;
     end
   end
+
+  // The search, lock and offset registers change only while training and at its entry, whose edge also clears
+  // the flags left from the last training.
+  assign search_enable = !reset_n || train_request || training_q;
+
+  clock_gate u_gate (
+    .clock       (clock),
+    .enable      (search_enable),
+    .test_enable (test_enable),
+    .gated_clock (search_clock)
+  );
 
   // free-running link-cycle counter of the newest pair
   always_ff @(posedge clock) begin
@@ -92,7 +106,7 @@ module rx_training (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge search_clock) begin
     if (!reset_n) begin
       marker_count_q <= '0;
       marker_phase_q <= '0;
@@ -103,7 +117,7 @@ module rx_training (
   end
 
   // a period counts only when training covered all four of its cycles
-  always_ff @(posedge clock) begin
+  always_ff @(posedge search_clock) begin
     if (!reset_n) begin
       period_valid_q <= 1'b0;
     end else if (!training_q) begin
@@ -125,7 +139,7 @@ module rx_training (
   end
 
   // stage 1, in the cycle after the period: snapshot
-  always_ff @(posedge clock) begin
+  always_ff @(posedge search_clock) begin
     if (!reset_n) begin
       snapshot_valid_q <= 1'b0;
       snapshot_single_q <= 1'b0;
@@ -153,7 +167,7 @@ module rx_training (
   end
 
   // stage 2: bit 1 of e, which is all the offsets need, and consistency
-  always_ff @(posedge clock) begin
+  always_ff @(posedge search_clock) begin
     if (!reset_n) begin
       evaluate_q <= 1'b0;
       consistent_q <= 1'b0;
@@ -184,7 +198,7 @@ module rx_training (
   assign inconsistent = searching && (cycle_q == 2'd2) && evaluate_q && !consistent_q && marked_q && previous_marked_q;
 
   // stage 3: lock after eight consecutive consistent periods with equal offsets
-  always_ff @(posedge clock) begin
+  always_ff @(posedge search_clock) begin
     if (!reset_n) begin
       lock_count_q <= 4'd0;
       locked_q <= 1'b0;

@@ -7,7 +7,8 @@ module tx_queue (
   output logic        head_valid,
   output logic [63:0] head_flit,
   output logic        dn_credit,
-  output logic        busy
+  output logic        busy,
+  input  logic        test_enable
 );
 
   logic             dn_valid_q;
@@ -18,6 +19,8 @@ module tx_queue (
   logic [3:0]       count_q;
   logic             push;
   logic             dn_credit_q;
+  logic [7:0]       entry_enable;
+  logic [7:0]       entry_clock;
 
   // input register
   always_ff @(posedge clock) begin
@@ -34,11 +37,21 @@ module tx_queue (
   assign push = dn_valid_q && (count_q != 4'd8);
   assign head_valid = (count_q != 4'd0);
 
-  always_ff @(posedge clock) begin
-    for (int index = 0; index < 8; index++) begin
+  // one gate per entry: an entry loads once in 16 cycles at full load
+  for (genvar index = 0; index < 8; index++) begin : gen_entry
+    assign entry_enable[index] = !reset_n || (push && (write_pointer_q == 3'(index)));
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (entry_enable[index]),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock[index])
+    );
+
+    always_ff @(posedge entry_clock[index]) begin
       if (!reset_n) begin
         entry_q[index] <= '0;
-      end else if (push && (write_pointer_q == index[2:0])) begin
+      end else begin
         entry_q[index] <= dn_flit_q;
       end
     end

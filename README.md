@@ -403,8 +403,9 @@ also needs the Debian package `rumur`.
 | `make power-breakdown` | full-load power of the idle-power run's load window by level, unit and group (clock network, register, hold mux, hold buffer, other data path, leakage), checked against its total |
 | `make release-tables` | copies the per-lane skew table, the idle ratio and the power breakdown of a `make -k signoff` build into `runs/`, with the run and commit named |
 | `make check-scan-plan` | the top's scan plan against the 10% bound on chain length, from the synthesized netlist and the partition's placed chains |
+| `make check-gates` | `tests/bench/link_port_gate_tb.sv` in Icarus with `GATE_ACTIVITY` defined, counting the edges of the partition's gated clocks (training search, status offsets, RX FIFO and TX queue entries) against training, writes, pushes and lock changes |
 | `make model` | the two Murphi models and their rule variants |
-| `make check` | the test command: bench, mutants, coverage, the partition flow checks, the early sign-off of both levels and the scan plan |
+| `make check` | the test command: bench, the partition's gate activity, mutants, coverage, the partition flow checks, the early sign-off of both levels and the scan plan |
 
 The repository holds `rtl/` (common wrappers, `port/`, `top/`, the SRAM model),
 `tb/`, `model/`, `constraints/`, `flow/` (the Tcl flow library, the stages,
