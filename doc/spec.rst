@@ -576,9 +576,9 @@ registers' own power 18.0 mW of the 42.3 mW of standard-cell power of both
 levels, while the hold muxes that keep the idle words drew 0.1 mW (run
 release-1.2c, ``runs/power_breakdown_release_1.2.txt``). From release 1.3 the
 top's registers that load rarely sit behind word-level gates, each a
-``clock_gate`` on the top's gated clock ``core_gated``. The partition is
-unchanged, because its TX window and lane table are closed on its present
-tree.
+``clock_gate`` on the top's gated clock ``core_gated``. From release 1.4 the
+partition's rarely loaded registers sit behind word gates as well (Word gates
+in the partition, below).
 
 .. list-table::
    :header-rows: 1
@@ -667,14 +667,126 @@ before the gate's clock pin rises, which comes earlier than the registers'
 clock by the gate's delay and the leaf below it, and the ICGx2's enable setup
 is 58 to 68 ps at SS. The enable paths therefore have about 850 ps at SS for a
 few gates of logic. No word-gate enable comes from a half-cycle path: the top
-has none, and the partition, where the half-cycle paths beside the lanes lie,
-has no word gates in this release.
+has none, and in the partition every enable is formed on rising edges of the
+gate's own clock.
 
 In the shift mode ``scan_en`` is the test enable of every gate, word gates
 included, so every gated register shifts on every ``scan_clk`` edge and the
 chains are those of release 1.2. The word gates are sinks of the root gate's
 tree, so when the root gate shuts in the idle state they see no clock edge,
 and only their leakage adds to the idle power.
+
+Word gates in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the four partitions drew 21.3 of the 34.7 mW at full load, and
+their registers still took an edge in every cycle of their root gate's clock
+(run release-1.3c, ``runs/power_breakdown_release_1.3c.txt``). The RX FIFO
+entries, the TX queue entries, the training registers and the status offsets
+load one word in many cycles, or only while training, so each group sits
+behind word gates. Counts are for one partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 10 46
+
+   * - Registers
+     - Clock
+     - Gates
+     - Registers gated
+     - Enable
+   * - RX FIFO entries, one gate an entry
+     - ``rx_clk``
+     - 16
+     - 1,024
+     - a FIFO write to this entry (``write_enable`` and the write pointer)
+   * - training search, snapshot, evaluation and lock registers and the lane
+       offsets
+     - ``rx_clk``
+     - 1
+     - 322
+     - RX reset, the synchronized training request, or training
+   * - TX queue entries, one gate an entry
+     - ``core_clk``
+     - 8
+     - 512
+     - core reset, or a push into this entry (``dn_valid_q``, the count and
+       the write pointer)
+   * - status lane offsets ``st_lane_offset``
+     - ``core_clk``
+     - 1
+     - 66
+     - core or RX reset, or a change of the synchronized locked flag
+
+The FIFO entries have no reset, and their gates take no reset term: an RX
+reset must not change an entry that the core side may be reading, since the
+two sides leave that reset at different times. Every other enable includes
+its domain's reset. Every enable is formed from the partition's own registers
+through a few gates. None takes a boundary input, so ``dn_valid`` reaches the
+TX queue through its input register, whose 64 bits stay on the core gate's
+tree, because the top may send in any cycle in which it holds a credit. The
+training gate opens at the edge that enters training, which also clears the
+flags left from the last training, and stays open while training. The status
+offsets follow the synchronized locked flag, and the RX side holds its
+offsets while locked, so their gate opens only at the edge that changes that
+flag. The FIFO entries load from the assembly register and the TX queue
+entries from its input register, so the hold muxes of both go.
+
+The lane capture flops stay on the RX gate's own tree, and the TX launch
+flops, the forwarded clock's register and the divider stay on the TX spine,
+which hangs from the mux output of ``core_clk`` beside the free branch. No
+gated register sits between a lane pin and its capture flops or between the
+gearbox and the launch row, so the lane table and the TX window keep their
+trees. Each word gate hangs on the net below the first buffer of its root
+gate's tree and drives the leaf buffers of its own subtree directly
+(``hang_word_gates`` in ``flow/link_port/clock.tcl``), so a gate takes the
+place of one buffer level and adds one level, its own, to its registers'
+path. The builder hangs a gate like a register instead, and so placed a gate
+and its two-level subtree came 33 ps after the tree's own registers at SS on
+placement parasitics. The TX spine and the free branch are aimed at the mean
+of all gated registers, so they would have followed.
+
+A gate passes the edge more slowly than the buffer level that it replaces,
+about 70 ps for an ICGx5 at SS into its leaves against 30 ps. On ``core_clk``
+the path that every gated register shares, the root mux, the root gate and
+the builder's first buffer, is therefore SLVT, and so are the word gates
+(ICGx8DC) and their leaf buffers. That puts the registers behind word gates
+level with the tree's own registers, and both earlier than in release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - ``core_clk``, SS, placement parasitics, after the clock stage
+     - 1.3 (ps)
+     - 1.4 (ps)
+   * - gated tree's own registers, mean
+     - 212.2
+     - 175.3
+   * - registers behind word gates, mean
+     -
+     - 172.5
+   * - TX spine
+     - 172.9
+     - 129.6
+   * - free branch
+     - 187.2
+     - 139.9
+
+The spine's 43 ps less insertion widens the TX window through the views by
+about 9 ps at SS (TX window at the top, below). The spine and the free branch
+keep their LVT delay chains and their leads, so at FF, where SLVT gains less,
+the spread within the partition is judged on the routed layout. The ``rx_clk``
+gates are ICGx5 with LVT leaves behind an SLVT first buffer, and the lane
+capture flops keep their tree. On ``rx_clk`` the registers behind word gates
+meet only each other and the deskew stage, in a 2 ns cycle, and hold repair
+covers the deskew stage's paths into them at FF.
+
+A word gate's clock pin rises about 100 ps before its registers' clock at SS,
+so each enable has about 840 ps on ``core_clk`` and 1,840 ps on ``rx_clk``
+for a compare of a pointer and a few gates. In the shift mode ``scan_en`` is
+the test enable of every word gate, so every gated register shifts, and the
+flops of one gate follow each other on their chain, as at the top.
 
 Clock trees
 -----------

@@ -36,8 +36,11 @@ proc clock_latencies {} {
   return $latencies
 }
 
-proc mean_clock_latency {insts} {
-  set latencies [clock_latencies]
+# mean latency of some registers, from a table of latencies if one is given
+proc mean_clock_latency {insts {latencies {}}} {
+  if {[dict size $latencies] == 0} {
+    set latencies [clock_latencies]
+  }
   set total 0.0
   set count 0
   foreach inst $insts {
@@ -117,3 +120,82 @@ proc net_loads_except {net_name patterns} {
   }
   return $loads
 }
+
+# word-level clock gates on a gated net, each with the registers on its own output net
+proc word_gate_registers {net_name} {
+  set gates {}
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[$inst getMaster] getName]]} {
+      dict set gates [$inst getName] [net_registers [[[$inst findITerm GCLK] getNet] getName]]
+    }
+  }
+  return $gates
+}
+
+# The gated tree's own leaves and the early word gates are delayed, one buffer a round, to the mean of the
+# registers behind the word gates, or to that of the tree's own registers where the word gates come earlier.
+proc balance_word_gates {direct_registers word_gate_registers} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set latencies [clock_latencies]
+  set word_registers [concat {*}[dict values $word_gate_registers]]
+  set direct_before [mean_clock_latency $direct_registers $latencies]
+  set target [expr {max([mean_clock_latency $word_registers $latencies], $direct_before)}]
+  set leaf_buffers 0
+  set gate_buffers 0
+  for {set round 0} {$round < 6} {incr round} {
+    set leaves {}
+    foreach register $direct_registers {
+      dict lappend leaves [[[$register findITerm CLK] getNet] getName] $register
+    }
+    set short_leaves {}
+    dict for {net_name registers} $leaves {
+      if {[mean_clock_latency $registers $latencies] < $target - $::word_gate_tolerance} {
+        lappend short_leaves $registers
+      }
+    }
+    set short_gates {}
+    dict for {name registers} $word_gate_registers {
+      if {[mean_clock_latency $registers $latencies] < $target - $::word_gate_tolerance} {
+        lappend short_gates $name
+      }
+    }
+    if {[llength $short_leaves] + [llength $short_gates] == 0} {
+      break
+    }
+
+    foreach registers $short_leaves {
+      set x 0
+      set y 0
+      foreach register $registers {
+        lassign [$register getLocation] register_x register_y
+        incr x $register_x
+        incr y $register_y
+      }
+      set count [llength $registers]
+      insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [lmap register $registers {string cat [$register getName] /CLK}] \
+        -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
+        -buffer_name tree_leaf_delay_$leaf_buffers -net_name tree_leaf_delay_${leaf_buffers}_net
+      incr leaf_buffers
+    }
+    foreach name $short_gates {
+      set box [[[$block findInst $name] findITerm CLK] getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $name/CLK] -location [list $x $y] \
+        -buffer_name word_gate_delay_$gate_buffers -net_name word_gate_delay_${gate_buffers}_net
+      incr gate_buffers
+    }
+    estimate_parasitics -placement
+    set latencies [clock_latencies]
+  }
+
+  set offsets [lsort -real [lmap registers [dict values $word_gate_registers] {
+    expr {[mean_clock_latency $registers $latencies] - $target}
+  }]]
+  puts [format "clock: gated tree's own registers from %.1f to %.1f ps, against %.1f ps behind %d word gates, after %d leaf and %d gate delay buffers; word gates %+.1f to %+.1f ps off" \
+    $direct_before [mean_clock_latency $direct_registers $latencies] $target [dict size $word_gate_registers] \
+    $leaf_buffers $gate_buffers [lindex $offsets 0] [lindex $offsets end]]
+}
+

@@ -56,17 +56,11 @@ proc clock_prepare {} {
   $gate setPlacementStatus LOCKED
 
   set ::core_direct_registers [net_registers core_gated]
-  set ::core_word_gates [word_gates core_gated]
-  set ::core_gated_registers $::core_direct_registers
-  set ::word_gate_registers {}
-  foreach gate $::core_word_gates {
-    set registers [net_registers [[[$gate findITerm GCLK] getNet] getName]]
-    dict set ::word_gate_registers [$gate getName] $registers
-    lappend ::core_gated_registers {*}$registers
-  }
+  set ::word_gate_registers [word_gate_registers core_gated]
+  set ::core_gated_registers [concat $::core_direct_registers {*}[dict values $::word_gate_registers]]
   puts [format "clock: %d registers behind the core gate, %d of them behind %d word gates" \
     [llength $::core_gated_registers] [expr {[llength $::core_gated_registers] - [llength $::core_direct_registers]}] \
-    [llength $::core_word_gates]]
+    [dict size $::word_gate_registers]]
   set ::core_free_registers [net_registers core_root]
   set ::hclk_registers [net_registers hclk_root]
   set ::srams [instances_of fakeregfile_128x64]
@@ -92,18 +86,6 @@ proc clock_prepare {} {
       lappend ::released $inst
     }
   }
-}
-
-# word-level clock gates on a gated net
-proc word_gates {net_name} {
-  set gates {}
-  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[$inst getMaster] getName]]} {
-      lappend gates $inst
-    }
-  }
-  return $gates
 }
 
 # output nets of the buffers that drive registers on the core gate's own tree; the SRAMs never go behind a word gate
@@ -340,81 +322,8 @@ set top_tree_routing_ps 30.0
 # behind the word gates. The SRAMs hang on buffers of their own above the leaves, so no leaf carries one.
 set word_gate_tolerance 8.0
 
-# mean latency of some registers, from one table of latencies
-proc mean_of {latencies insts} {
-  set total 0.0
-  foreach inst $insts {
-    set total [expr {$total + [dict get $latencies [string map {\\ {}} [$inst getName]]/CLK]}]
-  }
-  return [expr {$total / [llength $insts]}]
-}
-
-proc balance_word_gates {} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set latencies [clock_latencies]
-  set word_registers [concat {*}[dict values $::word_gate_registers]]
-  set target [mean_of $latencies $word_registers]
-  set direct_before [mean_of $latencies $::core_direct_registers]
-  set leaf_buffers 0
-  set gate_buffers 0
-  for {set round 0} {$round < 6} {incr round} {
-    set leaves {}
-    foreach register $::core_direct_registers {
-      dict lappend leaves [[[$register findITerm CLK] getNet] getName] $register
-    }
-    set short_leaves {}
-    dict for {net_name registers} $leaves {
-      if {[mean_of $latencies $registers] < $target - $::word_gate_tolerance} {
-        lappend short_leaves $registers
-      }
-    }
-    set short_gates {}
-    dict for {name registers} $::word_gate_registers {
-      if {[mean_of $latencies $registers] < $target - $::word_gate_tolerance} {
-        lappend short_gates $name
-      }
-    }
-    if {[llength $short_leaves] + [llength $short_gates] == 0} {
-      break
-    }
-
-    foreach registers $short_leaves {
-      set x 0
-      set y 0
-      foreach register $registers {
-        lassign [$register getLocation] register_x register_y
-        incr x $register_x
-        incr y $register_y
-      }
-      set count [llength $registers]
-      insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [lmap register $registers {string cat [$register getName] /CLK}] \
-        -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
-        -buffer_name tree_leaf_delay_$leaf_buffers -net_name tree_leaf_delay_${leaf_buffers}_net
-      incr leaf_buffers
-    }
-    foreach name $short_gates {
-      set box [[[$block findInst $name] findITerm CLK] getBBox]
-      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list $name/CLK] -location [list $x $y] \
-        -buffer_name word_gate_delay_$gate_buffers -net_name word_gate_delay_${gate_buffers}_net
-      incr gate_buffers
-    }
-    estimate_parasitics -placement
-    set latencies [clock_latencies]
-  }
-
-  set offsets [lsort -real [lmap registers [dict values $::word_gate_registers] {
-    expr {[mean_of $latencies $registers] - $target}
-  }]]
-  puts [format "clock: gated tree's own registers from %.1f to %.1f ps, against %.1f ps behind %d word gates, after %d leaf and %d gate delay buffers; word gates %+.1f to %+.1f ps off" \
-    $direct_before [mean_of $latencies $::core_direct_registers] $target [dict size $::word_gate_registers] \
-    $leaf_buffers $gate_buffers [lindex $offsets 0] [lindex $offsets end]]
-}
-
 proc clock_balance {} {
-  balance_word_gates
+  balance_word_gates $::core_direct_registers $::word_gate_registers
 
   # the farthest partition, with its trim, sets the pace: the nearer branches are delayed to it, and the top's
   # own tree, SRAMs included, to the partitions' registers behind it

@@ -71,6 +71,11 @@ set scan_enable_tree {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 16 8}
 # that the cells spread over the whole band: at 0.65 the placer left the band's corners empty
 set place_density 0.62
 
+# Placement repair aims 5% under the kit's 320 ps slew limit. Repaired to the limit itself, a BUFx10 placement
+# buffer kept 59 loads and reached 320.1 ps at FF once routed (run release-1.3b), which only the ECO's relief step
+# brought to 319.8 ps.
+set repair_slew_margin 5
+
 # repair margins, in ps, for the single-corner sessions after the clock tree, which time placement parasitics
 set repair_setup_margin 10
 set repair_hold_margin 10

@@ -1,7 +1,25 @@
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_layer M5
+
+# Word gates: cells that drive their subtrees' leaf buffers directly, and the spread that the balance leaves. The
+# core gate's own registers and its early word gates are delayed to the later of the two means, since the TX spine
+# and the free branch are aimed at the mean of all gated registers. A gate passes the edge about 40 ps slower than
+# the buffer level that it replaces, and in LVT and RVT the registers behind the core_clk word gates came 15 to 30
+# ps after the tree's own registers at SS on placement parasitics, which moved the spine 14 to 30 ps later than in
+# release 1.3. The shared path, the word gates and their leaves are therefore SLVT on core_clk, which puts both
+# groups level and the spine 43 ps earlier. On rx_clk an ICGx8DC's 5.6 fF clock pin, on 17 gates, slowed the lane
+# capture tree by 21 ps, so the rx gates are ICGx5: the lane capture flops, which set the lane table, keep their
+# tree, and the FIFO entries and training registers behind word gates only meet each other and the deskew stage
+# inside one 2 ns cycle.
+set core_word_gate_cell ICGx8DC_ASAP7_75t_SL
+set core_word_leaf_cell BUFx6f_ASAP7_75t_SL
+set rx_word_gate_cell ICGx5_ASAP7_75t_R
+set rx_word_leaf_cell BUFx6f_ASAP7_75t_L
+# the core_clk path that every gated register shares, with the builder's first buffer, in SLVT
+set core_root_cells {u_core_clk_mux/u_mux AO22x2_ASAP7_75t_SL u_core_gate/u_icg ICGx2_ASAP7_75t_SL}
+set word_gate_tolerance 8.0
 
 # nets that the tree builder leaves as they are
 set clock_skip_nets {}
@@ -17,9 +35,13 @@ set clock_trunk_nets {core_root core_gated core_free rx_root rx_gated rx_free tx
 # RX lanes: the data reach their capture flops no earlier than this before the clock, against a 60 ps limit
 set lane_data_lead 10.0
 
-# the TX spine runs this much ahead of the gated registers, which keeps tx_clk within its 420 ps insertion limit
-# and the core_clk skew within 80 ps
-set tx_spine_lead 45.0
+# The TX spine runs this much ahead of the gated registers, within a few picoseconds. Its lead adds to the skew
+# within the partition and across the hierarchy, where the spine is the earliest pin, and what it takes off the
+# spine's insertion widens the TX window through the views. With the SLVT gated path of release 1.4 the spine
+# stands 40 ps earlier than in release 1.3 at a lead of 45 ps, and at that lead it landed 6.6 ps short of its
+# target within the 8 ps tolerance, 52 ps ahead of the gated mean, against 39 ps in release 1.3.
+set tx_spine_lead 35.0
+set tx_spine_tolerance 4.0
 
 # The free branches are aimed this much ahead of the gated registers. Their few sinks lie far apart, so their wires
 # are long, and routed they came out 15 to 21 ps (core_clk) and 25 to 45 ps (rx_clk) later against the gated trees
@@ -45,10 +67,39 @@ proc beside {inst offset} {
 
 proc clock_prepare {} {
   set block [ord::get_db_block]
-  set ::core_gated_registers [net_registers core_gated]
+  set ::core_direct_registers [net_registers core_gated]
+  set ::core_word_gate_registers [word_gate_registers core_gated]
+  set ::core_gated_registers [concat $::core_direct_registers {*}[dict values $::core_word_gate_registers]]
   set ::core_root_registers [net_registers core_root]
   set ::rx_gated_registers [net_registers rx_gated]
+  set ::rx_word_gate_registers [word_gate_registers rx_gated]
   set ::rx_root_registers [net_registers rx_root]
+  # Each word gate waits on its mux's output while the builder works, so that the gated trees hold registers alone
+  # and their own subtrees still see a clock; the builder takes each gate's net by a plain name, without the bus
+  # brackets of its RTL name.
+  foreach {gates root} [list $::core_word_gate_registers core_root $::rx_word_gate_registers rx_root] {
+    foreach name [dict keys $gates] {
+      set gate [$block findInst $name]
+      $gate setDoNotTouch 0
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [$block findNet $root]
+      $gate setDoNotTouch 1
+      set net [[$gate findITerm GCLK] getNet]
+      set plain [string map {/ _ \\ {} [ _ ] {} . _} [$net getName]]
+      $net rename $plain
+      lappend ::clock_tree_nets $plain
+    }
+  }
+  puts [format "clock: %d and %d word gates behind the core and rx gates, with %d and %d registers" \
+    [dict size $::core_word_gate_registers] [dict size $::rx_word_gate_registers] \
+    [llength [concat {*}[dict values $::core_word_gate_registers]]] [llength [concat {*}[dict values $::rx_word_gate_registers]]]]
+
+  foreach {name cell} $::core_root_cells {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    $inst setDoNotTouch 1
+  }
 
   # the TX spine is hung on the tree afterwards
   set ::tx_spine_flops [tx_launch_sinks]
@@ -97,15 +148,65 @@ proc clock_attach {} {
     lassign [beside [$block findInst $mux] -2.0] x y
     [$block findInst $name] setLocation [dbu $x] [dbu $y]
   }
+
+  hang_word_gates core_gated $::core_word_gate_registers $::core_word_gate_cell $::core_word_leaf_cell
+  hang_word_gates rx_gated $::rx_word_gate_registers $::rx_word_gate_cell $::rx_word_leaf_cell
+}
+
+# Each word gate hangs on the net below its gated tree's first buffer, and drives the leaf buffers of its own
+# subtree directly, in place of the builder's root buffer there. Hung on the tree like a register, as the builder
+# does, a gate and its two-level subtree came 33 ps after the tree's own registers at SS on placement parasitics
+# (9 gates on core_clk, 580 registers), which the TX spine and free branch, aimed at the mean of the gated
+# registers, would have followed; a tap one level up left 23 ps.
+proc hang_word_gates {gated_net word_gate_registers cell leaf_cell} {
+  set block [ord::get_db_block]
+  set buffers [lmap iterm [[$block findNet $gated_net] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $buffers] != 1 || ![string match BUF* [[[lindex $buffers 0] getMaster] getName]]} {
+    error "clock: $gated_net drives [llength $buffers] cells, not the builder's one root buffer"
+  }
+  set tap [[[lindex $buffers 0] findITerm Y] getNet]
+  set collapsed 0
+  foreach name [dict keys $word_gate_registers] {
+    set gate [$block findInst $name]
+    $gate swapMaster [[ord::get_db] findMaster $cell]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $tap
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    set below [[$root findITerm Y] getNet]
+    set leaves [lmap iterm [$below getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![string match BUF* [[$root getMaster] getName]] || [llength [lmap iterm $leaves {
+      expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+    }]] > 0} {
+      continue
+    }
+    foreach iterm $leaves {
+      $iterm disconnect
+      $iterm connect $gated
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $leaf_cell]
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $below
+    incr collapsed
+  }
+  puts [format "clock: %d word gates hung on %s, %d subtree root buffers taken out" \
+    [dict size $word_gate_registers] [$tap getName] $collapsed]
 }
 
 proc clock_balance {} {
   set cell $::clock_delay_buffer
+  balance_word_gates $::core_direct_registers $::core_word_gate_registers
 
   # ungated core registers and the TX spine against the gated tree
   set target [mean_clock_latency $::core_gated_registers]
   delay_loads [list u_tx_spine_buffer/A] [list mean_clock_latency $::tx_spine_flops] [expr {$target - $::tx_spine_lead}] \
-    $cell tx_spine_delay
+    $cell tx_spine_delay $::tx_spine_tolerance
   set loads [net_loads_except core_root {u_core_gate/u_icg u_tx_spine_feed}]
   if {[llength $::core_root_registers] > 0} {
     delay_loads $loads [list mean_clock_latency $::core_root_registers] [expr {$target - $::free_branch_lead}] $cell \

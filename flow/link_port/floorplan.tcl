@@ -34,15 +34,17 @@ proc floorplan {} {
   set centre [expr {$die_width / 2.0}]
   place_pin_row $core_pins south $centre $pitch $::pin_vertical_layer
 
-  # control and status to the west of them, test to the east
+  # Control and status to the west of them, test to the east, four M5 tracks apart: at the flit pins' six the 75
+  # control and status pins ran 3.8 um past the west edge of the 75.6 um die of release 1.4.
+  set side_pitch 0.192
   set core_half [expr {[llength $core_pins] * $pitch / 2.0}]
   set control_pins [concat [bus_bits st_lane_offset 66] [bus_bits st_rx_error 4] st_rx_locked \
     cfg_tx_train cfg_rx_train core_run core_rst_n]
   set test_pins [concat scan_clk test_mode scan_en [bus_bits scan_in 4] [bus_bits scan_out 4]]
-  set control_centre [expr {$centre - $core_half - 1.0 - [llength $control_pins] * $pitch / 2.0}]
-  set test_centre [expr {$centre + $core_half + 1.0 + [llength $test_pins] * $pitch / 2.0}]
-  place_pin_row $control_pins south $control_centre $pitch $::pin_vertical_layer
-  place_pin_row $test_pins south $test_centre $pitch $::pin_vertical_layer
+  set control_centre [expr {$centre - $core_half - 1.0 - [llength $control_pins] * $side_pitch / 2.0}]
+  set test_centre [expr {$centre + $core_half + 1.0 + [llength $test_pins] * $side_pitch / 2.0}]
+  place_pin_row $control_pins south $control_centre $side_pitch $::pin_vertical_layer
+  place_pin_row $test_pins south $test_centre $side_pitch $::pin_vertical_layer
 
   tapcell -distance $::kit_tap_distance -tapcell_master $::kit_tap_cell -endcap_master $::kit_tap_cell
 

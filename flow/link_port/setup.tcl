@@ -13,9 +13,10 @@ set synth_macro_libs {}
 set synth_stubs {}
 
 # floorplan
-# the core is sized for 60% of the routed cells and taps: taps, the clock tree, the RX lane delays and hold buffers
-# made them 1.053 times the synthesized cells in the build at commit 525486d (1,963 against 1,864 um2)
-set floorplan_utilization 0.570
+# the core is sized for 60% of the routed cells and taps: taps, the clock tree with its word gates, the RX lane
+# delays and hold buffers made them 1.107 times the synthesized cells in the first build of the word gates (1,644
+# against 1,486 um2), where the hold muxes that the gates took out had made the outline of 1.053 times too small
+set floorplan_utilization 0.540
 set floorplan_aspect 0.5
 set floorplan_margin 1.08
 set pin_vertical_layer M5
@@ -39,6 +40,6 @@ set scan_first_chain 0
 set scan_anchor_root u_core_clk_mux
 
 # placement
-# a little above the placed utilization (53% at global placement), so that the cells spread over the whole core: at
+# a little above the placed utilization (51% at global placement), so that the cells spread over the whole core: at
 # 0.70 the placer packed them into the west nine tenths and left a strip under the TX pins empty
-set place_density 0.63
+set place_density 0.61

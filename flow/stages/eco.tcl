@@ -28,6 +28,25 @@ read_spef $spef
 set swaps_file $out_dir/eco_swaps.txt
 set slew_slack_file $out_dir/eco_slew_slack.txt
 set register_slack_file $out_dir/eco_register_slack.txt
+
+# the setup session's records: a Tcl list a line, read into a dict from the first field to the rest
+proc read_record {file fields} {
+  if {![file exists $file]} {
+    error "eco: no $file from the setup session"
+  }
+  set record {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] == $fields} {
+      dict set record [lindex $line 0] [lrange $line 1 end]
+    } elseif {$line ne ""} {
+      error "eco: unparsed line in $file: $line"
+    }
+  }
+  close $stream
+  return $record
+}
+
 set faster {_R _L _L _SL}
 set slower {_SL _L _L _R}
 set margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
@@ -180,6 +199,17 @@ proc balance_shift_chains {} {
 set max_slew_ps 320.0
 set slew_margin 3.0
 set slew_fanout 16
+# signal nets of slew_fanout loads or more
+proc slew_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] >= $::slew_fanout} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # a step from L to R adds some 3 to 6 ps to a small gate at SS
 set slew_setup_margin 20.0
 proc net_worst_slew {net} {
@@ -220,25 +250,10 @@ proc slew_load_candidates {net} {
 }
 
 proc relieve_slew {} {
-  set ::slew_setup_slack {}
-  if {![file exists $::slew_slack_file]} {
-    error "eco: no $::slew_slack_file from the setup session"
-  }
-  set stream [open $::slew_slack_file]
-  foreach line [split [read $stream] \n] {
-    if {[llength $line] == 2} {
-      dict set ::slew_setup_slack [lindex $line 0] [lindex $line 1]
-    } elseif {$line ne ""} {
-      error "eco: unparsed line in $::slew_slack_file: $line"
-    }
-  }
-  close $stream
+  set setup_slack [read_record $::slew_slack_file 2]
   set changes {}
   set nets 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < $::slew_fanout} {
-      continue
-    }
+  foreach net [slew_nets] {
     set worst [net_worst_slew $net]
     if {$worst < $::max_slew_ps - $::slew_margin} {
       continue
@@ -249,10 +264,10 @@ proc relieve_slew {} {
     set loads {}
     foreach inst [slew_load_candidates $net] {
       set name [$inst getName]
-      if {![dict exists $::slew_setup_slack $name]} {
+      if {![dict exists $setup_slack $name]} {
         error "eco: $name is not in the setup session's slew record"
       }
-      if {[dict get $::slew_setup_slack $name] >= $::slew_setup_margin} {
+      if {[dict get $setup_slack $name] >= $::slew_setup_margin} {
         lappend loads $inst
       }
     }
@@ -450,17 +465,19 @@ if {$corner eq "SS"} {
   close $stream
 
   # the setup slack at SS of each combinational load on a net of slew_fanout loads or more, for the slew relief of
-  # the FF sessions, which may step such a load one flavour slower only with slew_setup_margin ps to spare here
-  set stream [open $slew_slack_file w]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < $slew_fanout} {
-      continue
-    }
+  # the functional FF session, which may step such a load one flavour slower only with slew_setup_margin ps to spare
+  # here; a load of several such nets is written once
+  set slew_loads {}
+  foreach net [slew_nets] {
     foreach inst [slew_load_candidates $net] {
-      set output [$inst getFirstOutput]
-      set out_pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
-      puts $stream [list [$inst getName] [format %.1f [get_property $out_pin slack_max]]]
+      dict set slew_loads [$inst getName] $inst
     }
+  }
+  set stream [open $slew_slack_file w]
+  dict for {name inst} $slew_loads {
+    set output [$inst getFirstOutput]
+    set out_pin [get_pins "$name/[[$output getMTerm] getName]"]
+    puts $stream [list $name [format %.1f [get_property $out_pin slack_max]]]
   }
   close $stream
 } else {
@@ -488,8 +505,12 @@ if {$corner eq "SS"} {
   # other wires read 306.5 ps in run release-1.3. A cell's input capacitance is lowest in R (OA211x2 at FF, pin C:
   # R 0.447, L 0.468, SL 0.487 fF), so on such a net the loads step one flavour slower, one at a time,
   # while the net's worst slew lies within slew_margin of the limit; a load steps only where its output kept
-  # slew_setup_margin ps of setup slack at SS in the setup session.
-  set changes [concat $changes [relieve_slew]]
+  # slew_setup_margin ps of setup slack at SS in the setup session. Only the functional session does this,
+  # since slew does not depend on the mode and the shift session starts from this session's database.
+  set shift_mode [string match *shift* [file tail $::env(SDC_FILE)]]
+  if {!$shift_mode} {
+    set changes [concat $changes [relieve_slew]]
+  }
 
   # Shift mode at the top: each partition's scan_clk delay chain is set on placement parasitics, a lead ahead of
   # the top's registers (flow/link_bridge/clock.tcl), and with the LVT chains of release 1.3 and before that lead
@@ -499,7 +520,7 @@ if {$corner eq "SS"} {
   # the worse of the partition's TX outputs and the paths out of it keeps less than the target and less than the
   # paths into it, and one flavour faster the other way round. A step that would leave the shorter side shorter
   # goes back and ends the partition's steps.
-  if {[string match *shift* [file tail $::env(SDC_FILE)]] && [llength [instances_of link_port]] > 0} {
+  if {$shift_mode && [llength [instances_of link_port]] > 0} {
     set changes [concat $changes [balance_shift_chains]]
   }
 
@@ -509,19 +530,7 @@ if {$corner eq "SS"} {
   # at SS in the functional mode, at its outputs and at its data inputs, as the setup session recorded them: a step
   # adds a few picoseconds to its clock-to-output and setup time. The shift session times no functional path, so the
   # FF figure alone would let it step a register whose functional setup is tight at SS.
-  if {![file exists $register_slack_file]} {
-    error "eco: no $register_slack_file from the setup session"
-  }
-  set register_slack {}
-  set stream [open $register_slack_file]
-  foreach line [split [read $stream] \n] {
-    if {[llength $line] == 3} {
-      dict set register_slack [lindex $line 0] [lrange $line 1 2]
-    } elseif {$line ne ""} {
-      error "eco: unparsed line in $register_slack_file: $line"
-    }
-  }
-  close $stream
+  set register_slack [read_record $register_slack_file 3]
   set swap_launch_registers 1
   proc short_path_cell {inst} {
     set name [$inst getName]

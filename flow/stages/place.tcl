@@ -43,7 +43,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend released [list $inst [[$inst getMaster] getName]]
   }
 }
-repair_design
+set repair_options {}
+if {[info exists repair_slew_margin]} {
+  lappend repair_options -slew_margin $repair_slew_margin
+}
+repair_design {*}$repair_options
 foreach entry $released {
   lassign $entry inst master
   $inst setDoNotTouch 1
