@@ -7,7 +7,9 @@ it. Rows R1 to R11 were found in the first design, rows S1 to S6 in the design
 after those fixes, rows T1 and T2 in the laid-out design, rows C1 to C11 in
 the clock plan of release 1.2 (``doc/spec.rst``, Clock budget), and rows W1 to
 W4 in the word-level clock gates of release 1.3 (``doc/spec.rst``, Word-level
-clock gates), each read against the requirements alone. Every fix is part of the interface specification and
+clock gates), and rows P1 to P5 in the partition's word gates of release 1.4
+(``doc/spec.rst``, Word gates in the partition), each read against the
+requirements alone. Every fix is part of the interface specification and
 the design specification.
 
 Bench runs are runs of ``tb/link_bridge_tb.sv`` selected by ``+test=<name>``,
@@ -360,3 +362,57 @@ run by ``make model``.
        activity on the built trees, and the register counts are corrected.
      - ``make idle-power`` and ``make power-breakdown`` in run release-1.3:
        34.610 mW, 18.1% below release 1.2 (estimate)
+   * - P1
+     - The status offsets' gate opens only when the synchronized locked flag
+       changes. A core reset of a locked link clears the offsets, and if the
+       flag's registered copy kept its value, no change would follow the
+       release: ``st_lane_offset`` would read 0 beside ``st_rx_locked`` = 1
+       until the next training.
+     - minor
+     - None needed in the design: the flag's synchronizer and its registered
+       copy take the same core reset as the offsets, so the flag rises again
+       after the release and its change reloads the offsets. The plan now
+       says so.
+     - ``tests/bench/link_port_gate_tb.sv``, ``+test=status_resets`` (core
+       reset of a locked link, offsets compared in every cycle), in sign-off's
+       bench and mutant runs of the partition
+   * - P2
+     - The plan said that the word gates add only leakage to the idle power,
+       but the idle ratio is idle over full load, and full load falls while
+       idle stays: a 5 mW saving raises the ratio by 17%.
+     - minor
+     - The plan now gives the expected ratio, about 8.5% against 6.4% in
+       release 1.3, and the release build measures it.
+     - ``make idle-power`` in run release-1.4
+   * - P3
+     - The training gate shuts two edges after the training request falls,
+       which could leave the check stages of the last period half done, and
+       on an unlocked exit an always-clocked design could still set the lock.
+     - minor
+     - None needed: every check and lock stage loads only while searching,
+       which ends at the edge after training does, in the always-clocked
+       design as well; the flags left set are cleared at the next entry edge,
+       at which the gate is open. The plan now says so.
+     - ``+test=status_retrain`` of the partition bench (retraining without a
+       reset); sign-off's mutant run of the partition; ``make check-gates``
+       (no search edge outside training)
+   * - P4
+     - With 82% of the gated ``rx_clk`` registers behind word gates, which lie
+       about 40 ps late, a free branch aimed at the mean of all gated
+       registers would move the frame lane's capture flops against the 32
+       data lanes.
+     - minor
+     - The free branch of ``rx_clk`` is aimed at the RX gate's own registers,
+       the capture rows, as the flow did; the plan now says so.
+     - ``make lane-skew`` in run release-1.4
+   * - P5
+     - The plan's figures did not recompute: the enable time left out the
+       clock-to-output and the uncertainty, and its table put the free branch
+       35 ps and the spine 46 ps ahead of the gated mean, against the stated
+       leads of 25 and 45 ps.
+     - minor
+     - Figures corrected (about 740 ps on ``core_clk`` and 1,730 ps on
+       ``rx_clk``); the spine's lead is now 35 ps within 4 ps, and the routed
+       skew is given.
+     - ``make clock-report`` on the routed partition: ``core_clk`` skew 61.8
+       ps at SS and 40.5 ps at FF

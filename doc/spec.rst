@@ -726,10 +726,14 @@ through a few gates. None takes a boundary input, so ``dn_valid`` reaches the
 TX queue through its input register, whose 64 bits stay on the core gate's
 tree, because the top may send in any cycle in which it holds a credit. The
 training gate opens at the edge that enters training, which also clears the
-flags left from the last training, and stays open while training. The status
+flags left from the last training, and stays open while training. Every
+check and lock stage loads only while searching, which ends at the edge after
+training does, so no stage is left half done when the gate shuts. The status
 offsets follow the synchronized locked flag, and the RX side holds its
 offsets while locked, so their gate opens only at the edge that changes that
-flag. The FIFO entries load from the assembly register and the TX queue
+flag. The flag's synchronizer and its registered copy take the same core reset
+as the offsets, so after a core reset of a locked link the flag rises again
+and its change opens the gate for the edge that reloads the offsets. The FIFO entries load from the assembly register and the TX queue
 entries from its input register, so the hold muxes of both go.
 
 The lane capture flops stay on the RX gate's own tree, and the TX launch
@@ -773,18 +777,30 @@ level with the tree's own registers, and both earlier than in release 1.3:
      - 187.2
      - 139.9
 
-The spine's 43 ps less insertion widens the TX window through the views by
-about 9 ps at SS (TX window at the top, below). The spine and the free branch
-keep their LVT delay chains and their leads, so at FF, where SLVT gains less,
-the spread within the partition is judged on the routed layout. The ``rx_clk``
-gates are ICGx5 with LVT leaves behind an SLVT first buffer, and the lane
-capture flops keep their tree. On ``rx_clk`` the registers behind word gates
+The spine keeps its LVT delay chain and is aimed 35 ps ahead of the gated
+registers' mean, within 4 ps, in place of 45 ps within 8 ps, because the spine
+is the earliest pin within the partition and across the hierarchy. At 45 ps it
+landed 52 ps ahead, and the partition's routed ``core_clk`` skew was 79.6 ps at
+SS. In the routed partition of release 1.4 the latest register clock pin lies
+192.4 ps after the pin at SS, and the skew is 61.8 ps at SS and 40.5 ps at FF. The TX launch flops' insertion from the pin is 135.7 ps at SS,
+against 178.4 ps in release 1.2, which widens the TX window through the views
+by about 8 ps at SS (TX window at the top, below). The ``rx_clk`` gates are
+ICGx5 with LVT leaves behind an SLVT first buffer. The free branch of
+``rx_clk``, which holds the frame lane's capture flops, is aimed at the RX
+gate's own registers, the capture rows, and not at the registers behind word
+gates, so the lane capture flops keep their tree. On ``rx_clk`` the registers behind word gates
 meet only each other and the deskew stage, in a 2 ns cycle, and hold repair
 covers the deskew stage's paths into them at FF.
 
-A word gate's clock pin rises about 100 ps before its registers' clock at SS,
-so each enable has about 840 ps on ``core_clk`` and 1,840 ps on ``rx_clk``
-for a compare of a pointer and a few gates. In the shift mode ``scan_en`` is
+A word gate's clock pin rises about 100 ps before its registers' clock at SS.
+Less the launching register's clock-to-output, the gate's enable setup and
+the setup uncertainty, each enable has about 740 ps on ``core_clk`` and 1,730
+ps on ``rx_clk`` for a compare of a pointer and a few gates.
+
+Halted, the registers behind word gates take no edge, as before, so the idle
+power is about that of release 1.3 (2.2 mW) while full load falls. At an
+expected 26 mW of full load the idle ratio rises from 6.4% to about 8.5%,
+within the 15%. In the shift mode ``scan_en`` is
 the test enable of every word gate, so every gated register shifts, and the
 flops of one gate follow each other on their chain, as at the top.
 
