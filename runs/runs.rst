@@ -562,6 +562,35 @@ Area is standard-cell area.
      - 0 (router)
      - 104,266 cells in all, 54,098 placed at the top
      - not read
+   * - partition word gates, first routed partition (``release-1.4.rst``)
+     - 01cb1c0 less the spine lead
+     - link_port
+     - routed, sign-off: port skew 50.45 ps against 50 at ``u_tx_lane[32]``
+       (spine 52 ps ahead of the gated mean), one V1.S.2 DRC marker;
+       core_clk skew 79.6 ps SS
+     - 0.0
+     - 0.0
+     - +6.2 ps FF (sign-off)
+     - 0 (global route)
+     - 1 (KLayout deck)
+     - 9,239 placed after the clock stage
+     - 1,626.8
+   * - release-1.4, make -k signoff, clean checkout, the release build (``release-1.4.rst``)
+     - 01cb1c0
+     - link_port and link_bridge
+     - both levels to GDS, sign-off of both, every own script:
+       ``SIGNOFF PASS link_port``; ``SIGNOFF FAIL link_bridge`` on shift-mode
+       hold at FF (-12.2 ps into ``u_port2``) and open on the ``tool:`` row;
+       flat timing fails in the shift mode at FF (-17.1 ps); skew across the
+       hierarchy 73.8 ps SS, 72.6 ps FF; 24.549 mW at full load; idle 9.21%;
+       utilization 58.99% and 54.24%
+     - +8.7 (sign-off, top, SS)
+     - 0.0
+     - -12.2 ps FF, shift mode (sign-off, top); +1.4 ps FF functional
+     - 0 (global route)
+     - 0 (router)
+     - 89,997 cells in all, 54,057 placed at the top, 8,985 a partition
+     - 7,201.6 top, 1,623.7 partition
 
 Records:
 
@@ -598,6 +627,9 @@ Records:
 * ``release-1.3.rst``: release 1.3, the power breakdown of release 1.2, the
   word-level clock gates, the trial builds of the top, runs release-1.3 to
   release-1.3c and the release build.
+* ``release-1.4.rst``: release 1.4, the partition's word gates, the clock-stage
+  attempts that placed them, the outlines derived again, the first routed
+  partition, run release-1.4 and the trace of flat timing against the views.
 
 The 12-domain run's -680 ps path came from a working copy of the AHB slave that
 gated ``hreadyout`` with the raw ``hresetn``. That copy was never committed, and

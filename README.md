@@ -10,64 +10,106 @@ TX queue and launch) around a `link_bridge` top with the crossbar, eight
 `fakeregfile_128x64` release-buffer SRAMs, 11 per-domain phase counters, four
 release schedulers and an AHB-Lite register block.
 
-![link_bridge routed in run release-1.3c at commit 93aa726, M1 to M7, with the four partitions](runs/images/link_bridge_route_release_1.3c.png)
+![link_bridge routed in run release-1.4 at commit 01cb1c0, M1 to M7, with the four partitions](runs/images/link_bridge_route_release_1.4.png)
 
-Release 1.2 is the layout that `make -k signoff` built from a clean checkout
-at commit 7459bf0 (run release-1.2c, `runs/release-1.2.rst`). It rebuilds
-both levels from RTL that carries the TX reset fix of release 1.1, with the
-clock plan of `doc/spec.rst` (Clock budget), at the outlines that the
-specified utilization gives: 84.24 x 42.12 um for the partition and 177.12 x
-184.14 um for the top. The partition is signed off (`SIGNOFF PASS
-link_port`). The top passes every sign-off check but one and is not signed
-off: it is open only on the link ports' `tool:` row in `signoff/pending`.
-Every project script passes on that layout.
-
-Release 1.3 (run release-1.3c at commit 93aa726) puts the top's rarely
-loaded registers behind word-level clock gates and brings full-load power
-from 42.268 to 34.682 mW, inside its 35.93 mW target. Like release 1.2, the
-partition is signed off and the top is open only on the link ports' `tool:`
-row; the skew across the hierarchy misses its 85 ps target at SS (Release
-1.3 below). The table that follows is release 1.2's.
+Release 1.4 is the layout that `make -k signoff` built from a clean clone at
+commit 01cb1c0 with 8 threads (run release-1.4, `runs/release-1.4.rst`). It
+puts the partition's rarely loaded registers behind 26 word-level clock gates
+and rebuilds both levels at outlines derived again from the smaller
+partition: 77.76 x 38.88 um and 164.16 x 185.76 um. Full-load standard-cell
+power falls from 34.682 to 24.549 mW (estimate), 29% below release 1.3. The
+partition is signed off (`SIGNOFF PASS link_port`). The top is not signed
+off: besides the link ports' `tool:` row it misses shift-mode hold at FF into
+`u_port2` by 12.2 ps (67 endpoints), which flat timing also reads (-17.1 ps),
+because the partition's scan_clk delay chain is still set from its core_clk
+latency, which the release made 39 ps shorter. Both misses stand in
+`signoff/pending` with their causes.
 
 ## Targets and results
 
-The figures are from run release-1.2c at commit 7459bf0: sign-off's runs of
+The figures are from run release-1.4 at commit 01cb1c0: sign-off's runs of
 both levels and the scripts that `make -k signoff` runs on the same routed
 layout. `runs/signoff.csv` holds sign-off's recorded figures of that layout
 (rows `link_port` and `link_bridge`; the `_tx_reset` rows are release 1.1's),
-judged again in the project's checkout with the locked limits compared, and
-`runs/runs.rst` lists every run. Timing is sign-off's: extracted parasitics,
-propagated clocks, 5% OCV, setup and hold at SS, TT and FF in both modes. At
-the top, sign-off times the partitions through their Liberty views, and
-`make flat-timing` reads both levels' netlists and parasitics. Figures that
-pass through the SRAMs rest on their typical-only model and are estimates.
+and `runs/runs.rst` lists every run. Timing is sign-off's: extracted
+parasitics, propagated clocks, 5% OCV, setup and hold at SS, TT and FF in both
+modes. At the top, sign-off times the partitions through their Liberty views,
+whose check arcs lack the partition's derate (`signoff/pending`,
+`link_port_view_check_derate`), and `make flat-timing` reads both levels'
+netlists and parasitics. Figures that pass through the SRAMs rest on their
+typical-only model and are estimates.
 
 | target | limit | link_port | link_bridge |
 | --- | --- | --- | --- |
 | flit interval, worst port and direction (bench `workload`) | 2.0 core cycles | 2.000 | 2.000 |
 | RX pins to release-buffer write (bench `stream_one_domain`) | 18 core cycles | 13 | 13 |
-| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +3.6 ps (FF), setup met (latch borrowing to 0.0) | pass: setup +5.1 ps (SS), +6.5 ps on the TX outputs (FF); hold +2.5 ps (FF), +6.1 ps on the TX outputs (SS) |
-| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | - | pass: setup +5.1 ps (SS), hold +2.5 ps (FF) |
-| RX clock and data to each lane's capture flops | 60 ps | measured in each instance, next column | pass, 46.2 ps SS, 19.5 ps FF, all four instances |
-| RX capture-clock spread across a port's lanes | 80 ps | measured in each instance | pass, 10.5 ps SS, 5.1 ps FF |
-| TX transitions from the midpoint between tx_clk edges | 70 ps | measured in each instance | pass, 17.5 ps SS, 10.6 ps FF |
-| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 46.9 to 47.0 ps SS, 27.1 ps FF | pass, 79.8 ps SS, 68.1 ps FF across the hierarchy |
-| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 216.0 to 216.5 ps SS | pass, 498.6 ps SS from the top pin (300.2 ps FF) |
-| rx_clk insertion | 350 ps | 222.9 to 224.2 ps SS | (the partition's figure, in each instance) |
-| tx_clk insertion | 420 ps | 299.0 to 299.7 ps SS | (the partition's figure, in each instance) |
-| idle standard-cell power over full load, both levels | 15% | - | pass, 4.93% (2.085 of 42.268 mW, routed netlists of both levels, extracted parasitics) |
-| SLVT share of cells | 35% | counted with the top, next column | 1.1% of all 105,844 cells of both levels |
-| utilization, as a target within one outline step | 60% / 54% | 59.31% (60 +-1.61) | pass, 54.18% (54 +-0.29) |
-| die area (goals) | 3,550 / 32,650 um2 | 3,548.2 um2 (84.24 x 42.12 um) | 32,614.9 um2 (177.12 x 184.14 um) |
+| setup and hold, func and shift, SS, TT and FF | 0 ps | pass: hold +5.9 ps (FF), setup met (latch borrowing to 0.0) | **miss**: hold -12.2 ps in the shift mode at FF into `u_port2`, 67 endpoints; functional hold +1.4 ps (FF), setup +8.7 ps (SS), TX outputs +6.9 ps setup (FF) and +13.1 ps hold (SS) |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | - | **miss**: shift mode at FF -17.1 ps into `u_port2`, 84 endpoints; the rest pass, setup +8.7 ps (SS), functional hold +1.4 ps (FF) |
+| RX clock and data to each lane's capture flops | 60 ps | measured in each instance, next column | pass, 26.6 ps SS, 20.0 ps FF, all four instances |
+| RX capture-clock spread across a port's lanes | 80 ps | measured in each instance | pass, 18.5 ps SS, 13.8 ps FF |
+| TX transitions from the midpoint between tx_clk edges | 70 ps | measured in each instance | pass, 17.8 ps SS, 10.3 ps FF |
+| core_clk skew within the partition / across the hierarchy | 80 / 100 ps | 61.8 ps SS, 40.5 ps FF | pass, 73.8 ps SS, 72.6 ps FF across the hierarchy |
+| core_clk insertion from the partition pin / the top root | 350 / 600 ps | 192.4 ps SS | pass, 462.3 ps SS from the top pin (290.6 ps FF) |
+| rx_clk insertion | 350 ps | 257.9 ps SS | (the partition's figure, in each instance) |
+| tx_clk insertion | 420 ps | 269.0 ps SS | (the partition's figure, in each instance) |
+| idle standard-cell power over full load, both levels | 15% | - | pass, 9.21% (2.260 of 24.549 mW, routed netlists of both levels, extracted parasitics, estimate) |
+| SLVT share of cells | 35% | counted with the top, next column | 2.7%, 2,408 of 89,997 cells of both levels |
+| worst signal slew, every corner | 320 ps | 222.0 ps (SS) | 296.2 ps (SS) |
+| utilization, as a target within one outline step | 60% / 54% | 58.99% (60 +-1.75) | pass, 54.24% (54 +-0.27) |
+| die area (goals) | 3,550 / 32,650 um2 | 3,023.3 um2 (77.76 x 38.88 um) | 30,494 um2 (164.16 x 185.76 um) |
 | channels | 12 um | - | 6.05 um between partitions, 11.46 um in SRAM pairs |
 | routing layers | M1-M5 / M1-M7 | M2-M5 | M2-M7 |
-| IR drop | 1.0% / 2.0% | 0.22% | pass, 1.29% (estimate) |
+| IR drop | 1.0% / 2.0% | 0.25% | pass, 1.34% (estimate) |
 | DRC, LVS, router violations | none beyond a stock block | pass, 0 | pass, 0 |
-| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 12,542 | 55,676 (105,844 in all with the four partitions) |
+| placed cells (taps and fill aside) | 20,000 / 16,000 planned | 8,985 | 54,057 (89,997 in all with the four partitions, against 96,000 planned) |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all / control | 85% / 70% | 100% / 100% | 96.7% / 95% (29 of 30, 19 of 20) |
-| scan shift through every chain | pass | pass, 4 chains of 636 to 638 flops | pass, 8 chains of 2,087 to 2,093 flops through the partitions, routed netlists |
-| four-state reset simulation, RTL and synthesized netlist | no output unknown | - | pass, 16 of 16 outputs known |
+| mutants caught, all / control | 85% / 70% | 96.7% / 100% | 93.3% / 100% (28 of 30, 20 of 20) |
+| scan shift through every chain | pass | pass, 4 chains | pass, 8 chains of 2,087 to 2,093 flops through the partitions, routed netlists |
+| four-state reset simulation, RTL and synthesized netlist | no output unknown | - | pass |
+
+## Release 1.4
+
+Release 1.4 gates the partition a word at a time (`doc/spec.rst`, Word gates
+in the partition): a gate per RX FIFO entry and per TX queue entry, one for
+the training registers and one for the status lane offsets, 26 in all over
+1,924 registers of each partition. Each gate hangs below the first buffer of
+its root gate's tree, and the core_clk path that every gated register shares
+is SLVT, so the registers behind the gates lie level with the tree's own and
+40 ps earlier than in release 1.3. The gates took out the entries' hold muxes,
+so both outlines were derived again. `runs/release-1.4.rst` records the
+clock-stage attempts, the outline and the runs.
+
+| figure | target | release 1.3 (run release-1.3c) | release 1.4 (run release-1.4) |
+| --- | --- | --- | --- |
+| full-load standard-cell power, both levels (estimate) | 29.48 mW | 34.682 mW | 24.549 mW (-29.2%) |
+| the top's share / each partition's | - | 13.405 / 5.30 to 5.33 mW | 13.415 / 2.77 to 2.79 mW |
+| clock power | - | 13.074 mW | 8.911 mW |
+| idle over full load | 15% | 6.35% | 9.21% |
+| partition word gates / registers behind them, per partition | - | 0 / 0 | 26 / 1,924 |
+| `SIGNOFF` link_port | PASS | PASS, 27 checks | PASS, 27 checks |
+| `SIGNOFF` link_bridge | open on the `tool:` row at most | OPEN on the `tool:` row | FAIL on shift-mode hold at FF (-12.2 ps), open on the `tool:` row |
+| flat timing, func and shift, SS and FF | pass | pass | shift FF -17.1 ps into `u_port2`; the rest pass |
+| core_clk skew in the partition, SS / FF | 70 ps | 47.0 / 27.1 ps | 61.8 / 40.5 ps |
+| core_clk skew across the hierarchy, SS / FF | 85 ps | 92.1 / 75.4 ps | 73.8 / 72.6 ps |
+| core_clk insertion from the top pin, SS / FF | 600 ps | 508.2 / 305.9 ps | 462.3 / 290.6 ps |
+| TX outputs at the top through the views, setup SS / TT / FF | +5 ps | +10.5 / +8.2 / +6.3 | +11.6 / +10.1 / +6.9 |
+| TX outputs at the top through the views, hold SS / TT / FF | +5 ps | +6.8 / +31.3 / +43.1 | +13.1 / +38.0 / above +41.2 |
+| partition's own TX slack, SS setup / SS hold / TT hold / FF setup | within 1 ps of 22.55 / 18.42 / 36.71 / 18.77 | release 1.2's | 21.15 / 21.95 / 40.55 / 17.19 (setup misses) |
+| worst signal slew | 310 ps | 319.8 ps (FF) | 296.2 ps (SS) |
+| utilization, partition / top | 60% / 54% within a step | 59.31% / 54.26% | 58.99% / 54.24% |
+| placed cells, both levels (planned 96,000) | - | 104,266 | 89,997 (54,057 at the top) |
+| outlines | - | 84.24 x 42.12 and 177.12 x 184.14 um | 77.76 x 38.88 and 164.16 x 185.76 um |
+
+Met in release 1.4: the power target, the idle ratio, the skew across the
+hierarchy at 85 ps (whose pending row is gone), the slew margin, the lane
+table, the TX window at the top and the utilization of both levels. Open:
+the shift-mode hold into the partitions at FF, in sign-off and in flat
+timing (one attempt; next, set each scan_clk delay chain from the partition's
+mean scan_clk latency in the shift mode); the partition's own TX setup, 1.40
+ps (SS) and 1.58 ps (FF) below release 1.2's where 1 ps was allowed; the
+partition views' check arcs, which lack the 5% derate and read hold 6.6 to
+13.1 ps better at FF than the derated partition (`doc/integration.rst` gives
+the margin to keep); and the link ports' `tool:` row.
 
 ## Release 1.3
 
@@ -136,12 +178,17 @@ from `u_port2`'s TX launch spine at 416.0 ps to
 registers come after the gated tree's own), the link ports' `tool:` row, and
 the partition's TX slack row of release 1.2 (Closed and open).
 
+Release 1.3 is commit 9efaa18 and rebuilds from there:
+
+    git checkout 9efaa18
+    make -k signoff NUM_THREADS=8
+
+## Release 1.2
+
 Release 1.2 is commit 4afcfd8 and rebuilds from there:
 
     git checkout 4afcfd8
     make -k signoff NUM_THREADS=8
-
-## Release 1.2
 
 Release 1.2 rebuilds both levels from RTL that carries the TX reset fix of
 release 1.1 (design review row T2), with a clock plan that wins back the
