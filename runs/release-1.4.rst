@@ -351,3 +351,7 @@ Not run or not checked
 - The partition's own TX figures at TT setup and FF hold were not compared
   with release 1.2's.
 - The view rebuild above was not run through sign-off.
+- The partition's placement density was derived again (0.61, a little above
+  the 51% at global placement), but the routed partition still leaves its
+  north-east corner under the TX pins empty
+  (``runs/images/link_port_route_release_1.4.png``).

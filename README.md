@@ -224,15 +224,18 @@ shift-mode balance that placement parasitics misjudged by 44 ps).
 
 ## Hand-off
 
-Signed off: `link_port`, the partition, at every mode and corner. Not signed
-off: `link_bridge`, the top, which passes every check but `electrical`. That
-check stays open on one row of `signoff/pending`, and the one missed target of
-release 1.2 stands on a second:
+Signed off in release 1.4: `link_port`, the partition, at every mode and
+corner. Not signed off: `link_bridge`, the top, which fails shift-mode hold at
+FF into `u_port2` and is open on the link ports' `tool:` row. Each miss
+stands on a row of `signoff/pending` with its figure and cause:
 
 | pending row | figure | reason |
 | --- | --- | --- |
 | `link_bridge*:electrical:port_buffers` | 272 ports meet a partition pin with no top-level buffer | `tool:` sign-off takes a hardened partition's pin for logic. Each of the 272 link, forwarded-clock and RX-reset ports is wired from the die edge to the partition pin 1.08 um below it, and each has its own port buffer inside the partition at that edge, which the partition's sign-off finds. The partition's sign-off and the top's LVS stand in. |
-| `link_port_tx_slack_vs_release_1_1` | SS setup 22.55, SS hold 18.42, TT hold 36.71, FF setup 18.77 ps against release 1.1's 23.13, 18.73, 36.99 and 18.41 ps | The partition's TX window at SS is 0.9 ps narrower than release 1.1's, and the forwarded clock's cells that centre it move it in steps of 2 to 8 ps, so no choice keeps every side at release 1.1's. Four partition clock trials, the ECO's flavour centring and an all-SL launch were tried. |
+| `link_bridge:slack:hold/shift/FF` | -12.2 ps, `rx_data2[26]` to `u_port2/rx_data[26]`, 67 endpoints | The partitions' `scan_clk` delay chains are set from their `core_clk` latency, which the SLVT core path of release 1.4 made 39 ps shorter, so the partitions' registers come late against the top's in the shift mode. One attempt. |
+| `link_bridge_flat_shift_hold` | -17.1 ps flat, into `u_port2/u_tx_queue/dn_flit_q[38]`, 84 endpoints | the same cause |
+| `link_port_tx_slack_vs_release_1_1` | SS setup 21.15, SS hold 21.95, TT hold 40.55, FF setup 17.19 ps against release 1.2's 22.55, 18.42, 36.71 and 18.77 ps | The window at SS is 2.2 ps wider but its centre moved towards hold, and the forwarded clock's cells that centre it move it in steps of 2 to 8 ps. |
+| `link_port_view_check_derate` | view-timed hold 6.6 to 13.1 ps better at FF than the derated partition | The tool's timing-model writer sets the 5% derate aside, so the views' check arcs lack it. `doc/integration.rst` gives the margin to keep. |
 
 `make -k signoff` also writes the hand-off views. `make handoff` gathers
 them from the routed databases into `build/handoff/<level>/`, with
@@ -249,9 +252,10 @@ commit:
 | SDC per mode | `link_port.func.sdc`, `link_port.shift.sdc` | `link_bridge.func.sdc`, `link_bridge.shift.sdc` |
 
 The per-lane skew table of all four instances (RX and TX, SS and FF) is in
-`runs/lane_skew_release_1.2.txt` and the idle power ratio in
-`runs/idle_power_release_1.2.txt`, both copied from run release-1.2c by `make
-release-tables` (release 1.0's and release 1.1's stand beside them).
+`runs/lane_skew_release_1.4.txt`, the idle power ratio in
+`runs/idle_power_release_1.4.txt` and the power breakdown in
+`runs/power_breakdown_release_1.4.txt`, copied from run release-1.4 by `make
+release-tables` (earlier releases' stand beside them).
 `doc/integration.rst` holds the integration notes.
 
 ## Release 1.1
@@ -355,6 +359,11 @@ Closed at this commit:
   (target 70) and 79.8 ps across the hierarchy (target 85) at SS, and at
   least +6.1 ps of hold and +6.5 ps of setup at the top's TX pins through the
   views, at every corner (target +5).
+- Release 1.4's power recovery in the partition: 26 word gates a partition
+  over 1,924 registers, full load 24.549 mW against the 29.48 mW target
+  (estimate), idle 9.21%, and the skew across the hierarchy at 73.8 ps at SS
+  against its 85 ps target, which release 1.3 missed at 92.1 ps (run
+  release-1.4).
 - Release 1.3's power recovery: 190 word-level clock gates at the top over
   5,106 registers, each named by a line of release 1.2's power breakdown
   (`make power-breakdown`, `runs/power_breakdown_release_1.2.txt`), reviewed
@@ -366,11 +375,10 @@ Closed at this commit:
   only on the `tool:` row and every project script passing.
 
 Open:
-- The skew across the hierarchy in release 1.3: 92.1 ps at SS against the
-  85 ps target (75.4 ps at FF, limit 100), run release-1.3c, from `u_port2`'s
-  TX launch spine to a register behind a late word gate. Three attempts on
-  the word gates' branches missed it (`signoff/pending`); a shallower branch
-  for the late gates is the next step.
+- Release 1.4: shift-mode hold at FF into the partitions (sign-off -12.2 ps,
+  flat -17.1 ps), the partition's own TX setup, and the views' missing check
+  derate (Hand-off above). The partition's north-east corner under the TX
+  pins is still empty at a placement density of 0.61.
 - `link_bridge` is not signed off in any release. The link ports' `tool:`
   row stays open: the 272 link, forwarded-clock and RX-reset ports meet a
   partition pin with no top-level buffer, and each has its own buffer inside
