@@ -8,14 +8,22 @@ and registers are specified in the interface specification
 (``doc/interface.rst``) and its structure in the design specification
 (``doc/spec.rst``).
 
-The outline of this release is 177.12 x 184.14 um for ``link_bridge`` and
-84.24 x 42.12 um for each ``link_port``. Release 1.2 rebuilds both levels
-from RTL that carries the TX reset fix of release 1.1, with the clock plan of
-the design specification (Clock budget), at the same outlines. Measured
-figures below come from run release-1.2c, the ``make -k signoff`` build at
-commit 7459bf0 (``runs/release-1.2.rst``, ``runs/signoff.csv``), unless
-another run is named. Figures that rest on the SRAM's typical-only model are
-marked as estimates.
+The outline of release 1.4 is 164.16 x 185.76 um for ``link_bridge`` and
+77.76 x 38.88 um for each ``link_port``. Release 1.4 places the partition's
+rarely loaded registers behind word-level clock gates, and both outlines are
+derived again from the smaller partition. The function and the interfaces are
+those of release 1.3. Measured figures below come from run release-1.4, the
+``make -k signoff`` build at commit 01cb1c0 from a clean clone
+(``runs/release-1.4.rst``, ``runs/signoff.csv``), unless another run is
+named. Figures that rest on the SRAM's typical-only model are marked as
+estimates.
+
+``link_port`` is signed off in run release-1.4. ``link_bridge`` is not signed
+off in release 1.4. Its shift-mode hold at FF into ``u_port2`` misses by
+12.2 ps (67 endpoints, from ``rx_data2[26]`` to ``u_port2/rx_data[26]``), and
+flat timing across both levels reads -17.1 ps there (84 endpoints). Sign-off's
+electrical check of the top is left open. The cause of the hold miss is given
+under Clock connection.
 
 Outline and placement
 ---------------------
@@ -35,31 +43,32 @@ width and height.
    * - partition die
      - 2:1, grown from 2 x 1.08 + 0.54 um in steps of 0.54 um (two rows)
        until the core, the die less 1.08 um on each side, holds the
-       synthesized cells at 57%
-     - 84.24 x 42.12 um
+       synthesized cells at 54% (``floorplan_utilization`` 0.540)
+     - 77.76 x 38.88 um (core 75.60 x 36.72 um)
    * - top die width
      - 1.08 um margin rounded up to the 0.432 um grid (1.296 um) on each
        side, two partitions, and a gap of at least 6 um on that grid
        (6.048 um)
-     - 177.12 um
+     - 164.16 um
    * - centre band
-     - the synthesized top cells and SRAMs over 0.52, plus the four
+     - the synthesized top cells and SRAMs over 0.51, plus the four
        partition footprints, over the core width, less 2 H, and at least one
        SRAM height with its halos, rounded up to 0.54 um
-     - 97.74 um
+     - 105.84 um
    * - top die height
      - 2 x 1.08 + 2 H + band
-     - 184.14 um
+     - 185.76 um
    * - partitions
-     - ``u_port0`` R0 at (1.296, 140.94), ``u_port1`` R0 at (91.584, 140.94),
-       ``u_port2`` MX at (1.296, 1.08), ``u_port3`` MX at (91.584, 1.08), so
+     - ``u_port0`` R0 at (1.296, 145.80), ``u_port1`` R0 at (85.104, 145.80),
+       ``u_port2`` MX at (1.296, 1.08), ``u_port3`` MX at (85.104, 1.08), so
        every link edge faces the die edge 1.08 um away
      -
    * - SRAM pairs
      - two 8.36 x 33.6 um macros per destination, ``u_ram0`` MY and
-       ``u_ram1`` R0 with their pin edges facing an 11.5 um channel, centred
-       in the band at the quarter points of the partitions: x = 22.356
-       (destination 0), 64.476 (2), 112.644 (1) and 154.764 um (3)
+       ``u_ram1`` R0 with their pin edges facing an 11.46 um channel, centred
+       in the band at the quarter points of the partitions: x = 20.731
+       (destination 0), 59.611 (2), 104.539 (1) and 143.419 um (3), with
+       every macro from y = 76.176 to 109.776 um
      -
 
 Pin placement
@@ -70,10 +79,12 @@ wide and 0.240 um deep. The top's west and east pins are on M4, 0.240 um deep
 and 0.024 um wide. Pin centres lie on a 0.048 um grid offset by 0.012 um.
 
 In its own frame ``link_port`` has its link pins on the north edge and its
-core-side pins on the south edge. Positions below are for the 84.24 um die.
+core-side pins on the south edge. Positions below are for the 77.76 um die.
 The link rows are centred on W/4 and 3W/4 with a pitch of (W/2 - 2 um) / 35,
-and the south rows keep their 0.288 um pitch around W/2, so the positions
-move with the die width as the script computes them.
+about 1.05 um. The flit pins keep a 0.288 um pitch centred on W/2. The
+status, control and test pins stand four M5 tracks (0.192 um) apart, west and
+east of the flit pins and 1 um clear of them. The positions move with the die
+width as the script computes them.
 
 .. list-table::
    :header-rows: 1
@@ -86,34 +97,34 @@ move with the die width as the script computes them.
    * - north
      - ``rx_rst_n``, ``rx_data[0]`` to ``rx_data[15]``, ``rx_frame``,
        ``rx_clk``, ``rx_data[16]`` to ``rx_data[31]``
-     - 1.146 um
-     - 1.596 to 40.524 (``rx_clk`` 22.188)
+     - about 1.05 um
+     - 1.548 to 37.356 (``rx_clk`` 20.508)
    * - north
      - ``tx_data[0]`` to ``tx_data[15]``, ``tx_clk``, ``tx_frame``,
        ``tx_data[16]`` to ``tx_data[31]``
-     - 1.146 um
-     - 44.268 to 82.092 (``tx_clk`` 62.604)
+     - about 1.05 um
+     - 40.956 to 75.708 (``tx_clk`` 57.804)
    * - south
      - ``st_lane_offset[0]`` to ``st_lane_offset[65]``, ``st_rx_error[0]`` to
        ``st_rx_error[3]``, ``st_rx_locked``, ``cfg_tx_train``,
        ``cfg_rx_train``, ``core_run``, ``core_rst_n``
-     - 0.288 um
-     - 0.492 to 21.804
+     - 0.192 um
+     - 4.428 to 18.636
    * - south
      - ``up_valid``, ``up_flit[0]`` to ``up_flit[63]``, ``up_ready``,
        ``core_clk``, ``dn_valid``, ``dn_flit[0]`` to ``dn_flit[63]``,
        ``dn_credit``
      - 0.288 um
-     - 23.100 to 61.116 (``core_clk`` 42.108)
+     - 19.884 to 57.900 (``core_clk`` 38.892)
    * - south
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
        ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
-     - 0.288 um
-     - 62.412 to 65.292
+     - 0.192 um
+     - 59.148 to 61.068
 
 At the top, each link pin lies on the die edge straight over the partition pin
 that it drives or reads, on its own net, and the west and east columns are
-centred on the band (y = 92.07 um at this outline). Mirroring keeps the
+centred on the band (y = 92.88 um at this outline). Mirroring keeps the
 west-to-east order of the south partitions.
 
 .. list-table::
@@ -127,8 +138,8 @@ west-to-east order of the south partitions.
      - link 0 (``rx_rst_n0``, ``rx_data0``, ``rx_frame0``, ``rx_clk0``,
        ``tx_data0``, ``tx_clk0``, ``tx_frame0``) over ``u_port0`` and link 1
        over ``u_port1``, in the partition's order
-     - x = 1.296 or 91.584 plus the partition pin's x: link 0 from 2.892 to
-       83.388, link 1 from 93.180 to 173.676
+     - x = 1.296 or 85.104 plus the partition pin's x: link 0 from 2.844 to
+       77.004, link 1 from 86.652 to 160.812
    * - south
      - link 2 under ``u_port2`` and link 3 under ``u_port3``
      - the x of links 0 and 1
@@ -138,12 +149,12 @@ west-to-east order of the south partitions.
        to ``hsize[2]``, ``hwdata[0]`` to ``hwdata[31]``, ``hready``,
        ``hrdata[0]`` to ``hrdata[31]``, ``hreadyout``, ``hresp``,
        ``core_clk``, ``core_rst_n``, ``run_tick``, ``run_halt``
-     - 92 pins at 0.288 um, y = 105.180 (``hclk``) to 78.972 (``run_halt``),
-       ``core_clk`` at 79.836
+     - 92 pins at 0.288 um, y = 105.996 (``hclk``) to 79.788 (``run_halt``),
+       ``core_clk`` at 80.652
    * - east
      - north to south: ``scan_clk``, ``test_mode``, ``scan_en``,
        ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
-     - 19 pins at 0.288 um, y = 94.668 to 89.484
+     - 19 pins at 0.288 um, y = 95.484 to 90.300
 
 Each FPGA link's IO cells should be placed in the same order directly outside
 its pins. The exact positions are in the block's LEF.
@@ -188,22 +199,30 @@ Each functional clock enters through a root multiplexer beside its pin, which se
 ``core_clk`` pin from a branch of its own. The top delays each branch so that
 the partition's registers, which lie at the partition's own mean latency behind
 its pin, land with the top's registers. The clock stage reads that latency from
-the routed partition (``build/link_port/clock_latency.txt``, 192.4 ps at SS in
-run release-1.2c), so a rebuilt partition needs a rebuilt top. An AND gate
+the routed partition (``build/link_port/clock_latency.txt``, 153.4 ps at SS in
+run release-1.4 against 192.4 ps in release 1.3), so a rebuilt partition needs
+a rebuilt top. An AND gate
 with its other inputs tied high ahead of each branch buffer trims the falling
 edge against the rising edge at the partition pin, and the ECO stage chooses
 its flavour on the routed layout. The ``hclk`` tree is delayed to the mean of
 the ``core_clk`` registers, and each partition's ``scan_clk`` pin to the top's
 registers, since both carry ``scan_clk`` in the shift mode.
 
+In release 1.4 each partition's ``scan_clk`` delay is still set from the
+partition's mean ``core_clk`` latency, which the release made 39 ps shorter,
+while the shift-mode clock of the RX capture registers did not move. The
+chain to ``u_port2/scan_clk`` reaches the pin too late for the RX lanes' hold
+arcs, and shift-mode hold at FF misses by 12.2 ps there in run release-1.4
+(flat timing -17.1 ps).
+
 Apart from the RX and TX lanes, the port budgets of both levels count from the
 mean clock arrival at the level's registers, not from the pin. A chip register that launches or captures
 an AHB or run-control signal must therefore be clocked in step with the
-block's registers. In the sign-off of run release-1.2c that mean lay 446.3 ps
-(SS), 330.4 ps (TT) and 266.4 ps (FF) behind the ``core_clk`` pin and 431.5 ps,
-313.5 ps and 245.3 ps behind the ``hclk`` pin.
+block's registers. In the sign-off of run release-1.4 that mean lay 384.9 ps
+(SS), 285.5 ps (TT) and 232.0 ps (FF) behind the ``core_clk`` pin and 381.7 ps,
+277.6 ps and 217.6 ps behind the ``hclk`` pin.
 
-.. list-table:: Clock trees, run release-1.2c (commit 7459bf0), SS with FF where given
+.. list-table:: Clock trees, run release-1.4 (commit 01cb1c0), SS with FF where given
    :header-rows: 1
    :widths: 46 30 24
 
@@ -211,33 +230,37 @@ block's registers. In the sign-off of run release-1.2c that mean lay 446.3 ps
      - Measured
      - Limit
    * - ``core_clk`` insertion, top pin to the latest register
-     - 498.6 ps, FF 300.2 ps
+     - 462.3 ps, FF 290.6 ps
      - 600 ps
    * - ``core_clk`` skew across the hierarchy
-     - 79.8 ps, FF 68.1 ps
+     - 73.8 ps, FF 72.6 ps
      - 100 ps
    * - ``core_clk`` insertion inside each partition, from its pin
-     - 216.0 to 216.5 ps
+     - 189.9 to 190.5 ps, FF 117.5 to 117.9 ps
      - 350 ps
    * - ``core_clk`` skew inside each partition
-     - 46.9 to 47.0 ps, FF 27.1 ps
+     - 61.4 to 62.1 ps, FF 40.3 to 40.6 ps
      - 80 ps
    * - ``rx_clk`` insertion to the capture registers
-     - 222.9 to 224.2 ps
+     - 255.8 to 257.7 ps, FF 144.6 to 145.4 ps
      - 350 ps
    * - RX clock and data paths to each lane's capture registers
-     - within 46.2 ps, FF 19.5 ps
+     - within 26.6 ps, FF 20.0 ps
      - 60 ps
    * - RX capture-clock spread across a port's lanes
-     - 10.5 ps, FF 5.1 ps
+     - 18.5 ps, FF 13.8 ps
      - 80 ps
    * - ``tx_clk`` insertion, partition ``core_clk`` pin to its ``tx_clk``
        pin
-     - 299.0 to 299.7 ps
+     - 266.1 to 268.6 ps, FF 143.1 to 144.6 ps
      - 420 ps
    * - TX transitions from the midpoint between ``tx_clk`` edges
-     - within 17.5 ps, FF 10.6 ps
+     - within 17.8 ps, FF 10.3 ps
      - 70 ps
+
+The partition figures are those of the four instances in the top's clock
+report of the run, and the lane figures come from
+``runs/lane_skew_release_1.4.txt``.
 
 Port timing budgets
 -------------------
@@ -330,16 +353,22 @@ capture and TX launch windows. The loads are 4 fF on the TX lanes and
 ``tx_clk`` and 2 fF on every other output. Clocks and RX lanes are driven by a
 ``BUFx4``, and every other input by a ``BUFx2``.
 
-In run release-1.2c every budget is met in both modes at SS, TT and FF. The
-partition reads setup 0.0 ps (latch borrowing) and hold +3.6 ps. The top,
-timed through the partitions' views, reads setup +5.1 ps and hold +2.5 ps
-(``runs/signoff.csv``). Flat timing across both levels reads setup +5.1 ps
-and hold +2.5 ps, and +14.8 ps of setup and +24.6 ps of hold on the TX lanes
-at SS. Through the partitions' Liberty views, whose arcs from ``core_clk`` to
-``tx_data`` and to ``tx_clk`` take the derate with no credit for the clock
-spine that they share, the TX lanes keep +6.1 ps of hold (SS) and +6.5 ps of
-setup (FF) at their worst, so chip-level timing through the views shows the
-TX window about 17 ps wide at SS (+6.1 ps of hold and +10.5 ps of setup).
+In run release-1.4 the partition meets every budget in both modes at SS, TT
+and FF. It reads setup 0.0 ps (latch borrowing) and hold +5.9 ps (FF). The
+top, timed through the partitions' views, reads setup +8.7 ps (SS) and
+functional hold +1.4 ps (FF), but misses shift-mode hold at FF into
+``u_port2`` by 12.2 ps (``runs/signoff.csv``). Flat timing across both levels
+reads the same setup and functional hold and -17.1 ps of shift-mode hold at
+FF. Flat figures for the TX lanes alone were last recorded in run
+release-1.2c (+14.8 ps of setup and +24.6 ps of hold at SS). Through the
+partitions' Liberty views, whose arcs from ``core_clk`` to ``tx_data`` and to
+``tx_clk`` take the derate with no credit for the clock spine that they
+share, the TX lanes keep +11.6 ps (SS), +10.1 ps (TT) and +6.9 ps (FF) of
+setup and +13.1 ps (SS), +38.0 ps (TT) and above +41.2 ps (FF) of hold, so
+chip-level timing through the views shows the TX window about 25 ps wide at
+SS. Hold through the views reads better than the partition's own timing on
+paths into partition inputs, and Hand-off views gives the margin that the
+chip must keep on them.
 
 Reset connection and order
 --------------------------
@@ -399,7 +428,7 @@ SRAMs are joined from M5 onto their M4 pins.
 
 The IR-drop limit of 3% per rail is shared between the levels, because their
 drops add. The drop of the chip grid up to the M7 straps comes on top of it.
-The top's analysis counts each partition at its own 5.30 mW and each SRAM
+The top's analysis counts each partition at its own 2.767 mW and each SRAM
 at 2.5 mW above its typical-only model, so its figure is an estimate.
 
 .. list-table::
@@ -413,12 +442,12 @@ at 2.5 mW above its typical-only model, so its figure is an estimate.
    * - ``link_port``
      - 1.0%
      - its own grid, from its M5 supply pins to its cells
-     - 0.22%, VSS (sign-off of run release-1.2c)
+     - 0.25% (1.74 mV), VSS (sign-off of run release-1.4)
    * - ``link_bridge``
      - 2.0%
      - from the M7 straps through M6 to the partitions' M5 pins, the top's
        cells and the SRAMs
-     - 1.29%, VSS, estimate (sign-off of run release-1.2c)
+     - 1.34% (9.36 mV), VDD, estimate (sign-off of run release-1.4)
 
 Power was measured at TT with the routed netlists and extracted parasitics.
 Full load is the bench's workload window (1,725.5 to 6,325.5 ns), in which
@@ -427,7 +456,7 @@ window (6,858.5 to 8,858.5 ns) with 66 flits pending and the forwarded clocks
 running. All figures are estimates, because the SRAMs' power and the
 activity around them rest on the SRAM's typical-only model.
 
-.. list-table:: Power, run release-1.2c (commit 7459bf0), estimates
+.. list-table:: Power, run release-1.4 (commit 01cb1c0), estimates
    :header-rows: 1
    :widths: 50 18 18 14
 
@@ -436,27 +465,38 @@ activity around them rest on the SRAM's typical-only model.
      - Idle
      - Source
    * - standard cells of both levels (``make idle-power``)
-     - 42.27 mW
-     - 2.09 mW (4.93%)
-     - ``runs/idle_power_release_1.2.txt``
+     - 24.549 mW
+     - 2.260 mW (9.21%)
+     - ``runs/idle_power_release_1.4.txt``
+   * - the top's own standard cells (``make idle-power``)
+     - 13.415 mW
+     - 0.818 mW
+     - ``runs/idle_power_release_1.4.txt``
+   * - each partition's standard cells (``make idle-power``)
+     - 2.771 to 2.792 mW
+     - 0.359 to 0.363 mW
+     - ``runs/idle_power_release_1.4.txt``
    * - whole block, SRAMs and partitions included (sign-off power check)
-     - 106.4 mW
+     - 88.69 mW
      - not measured
      - ``runs/signoff.csv``
-   * - each partition
-     - 5.30 mW
+   * - each partition (sign-off power check)
+     - 2.767 mW
      - not measured
      - ``runs/signoff.csv``
-   * - the top's own cells and SRAMs
-     - 85.2 mW
+   * - the top's own cells and SRAMs (sign-off power check)
+     - 77.62 mW
      - not measured
-     - the row above it less the four partitions
+     - the whole block less the four partitions
 
 Sign-off counts each SRAM at 2.5 mW above its typical-only model in the
-second and fourth rows. The SRAM clocks are gated in the idle state. The
-SRAMs' own Liberty power, which ``make idle-power`` reports beside the ratio
-and leaves out of it, was 44.16 mW at full load and 1.03 mW idle; their
-draw beyond that model was not measured.
+whole block and in the top's own figure. The SRAM clocks are gated in the
+idle state. The SRAMs' own Liberty power, which ``make idle-power`` reports
+beside the ratio and leaves out of it, was 44.160 mW at full load and
+1.031 mW idle. Their draw beyond that model was not measured. Clock power
+was 8.911 mW of the full load and 1.341 mW of the idle figure.
+``runs/power_breakdown_release_1.4.txt`` splits the full load by level, group
+and unit.
 
 Routing layers and blockages
 ----------------------------
@@ -488,7 +528,7 @@ Routing layers and blockages
        1.08 um strip at the west and east ends
      - the partition footprints on M1 to M5, a 1.08 um halo around each SRAM,
        and a 1.08 um placement blockage along each SRAM's pin edge
-   * - channels (run release-1.0)
+   * - channels (run release-1.4)
      -
      - 6.05 um between the west and east partitions, 11.46 um inside each
        SRAM pair
@@ -607,9 +647,34 @@ forwarded clocks are outputs timed from the falling edge of ``core_clk`` (and
 of ``scan_clk``), not generated clocks, so the chip must declare ``tx_clk<p>`` at
 its pin as ``constraints/link_bridge.func.sdc`` does. The models carry no on-chip
 variation derate, and the chip applies its own. The clock ports take no driving
-cell in the models, because the level above drives them with its own tree;
+cell in the models, because the level above drives them with its own tree.
 ``scan_clk``, which becomes a clock only after the SDC is read, is listed with
 them in ``flow/stages/abstract.tcl``.
+
+The setup and hold (check) arcs of the partition's views are written without
+the partition's 5% OCV derate, because the tool's timing-model writer sets
+every derate aside while it builds the model, and the chip's derate does not
+reach check arcs. Hold into a partition input therefore reads better through
+the views than in the derated partition. Traced on the layouts of release 1.3
+(``runs/release-1.4.rst``, Flat against the views), the difference is 6.6 to
+13.1 ps at FF and 12.2 to 23.9 ps at SS, and 17.2 ps (FF) and 31.4 ps (SS) on
+``scan_en``. Chip timing through the views must keep the hold margin below on
+every path into a partition input, or the partitions must be timed flat with
+their netlists and SPEF (``make flat-timing``).
+
+.. list-table:: Hold margin on view-timed paths into partition inputs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition input
+     - FF
+     - SS
+   * - ``scan_en``
+     - 19 ps
+     - 33 ps
+   * - every other input
+     - 15 ps
+     - 26 ps
 
 The kit's extraction rules (``rcx_patterns.rules``) hold one RC model, so each
 level has one SPEF, and it serves SS, TT and FF alike. The corners differ only
