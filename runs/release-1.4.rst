@@ -209,6 +209,19 @@ run's layout with ``make -k lane-skew clock-report layout-figures`` and pass.
    SIGNOFF FAIL link_bridge (not signed off): 26 passed; failed: slack; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
    FAIL: hold scan_clk: 84 endpoints fail, worst -17.1 ps, u_rb2/out_flit_q[38]_reg/QN to u_port2/u_tx_queue/dn_flit_q[38]_reg/D
 
+``signoff run --release`` on the run's layout, in the clean clone:
+
+.. code-block:: none
+
+   SIGNOFF PASS link_port: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
+   SIGNOFF FAIL link_bridge (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars allow no open row, so the top fails there on the shift-mode
+hold and on the link ports' ``tool:`` row. ``runs/signoff.csv`` holds the
+figures that the run recorded (``--record``) at both levels, and ``signoff
+lock`` passes in the checkout. A CI run (``.ci/run``) on a clean clone of the
+record commit passed.
+
 The top's clock stage and ECO:
 
 .. code-block:: none

@@ -100,6 +100,20 @@ clock-stage attempts, the outline and the runs.
 | placed cells, both levels (planned 96,000) | - | 104,266 | 89,997 (54,057 at the top) |
 | outlines | - | 84.24 x 42.12 and 177.12 x 184.14 um | 77.76 x 38.88 and 164.16 x 185.76 um |
 
+| level | `signoff run --record` in the clean clone | `signoff run --release` on the same layout |
+| --- | --- | --- |
+| `link_port` | `SIGNOFF PASS link_port: 27 passed` | `SIGNOFF PASS link_port: 28 passed` |
+| `link_bridge` | `SIGNOFF FAIL link_bridge (not signed off): 26 passed; failed: slack; open: electrical` | `SIGNOFF FAIL link_bridge (not signed off): 27 passed; failed: slack, electrical` |
+
+With the shift-mode hold now on its pending row, the top reads open on that
+row and the `tool:` row; release 1.4 is rebuilt by
+
+    git checkout 01cb1c0
+    make -k signoff NUM_THREADS=8
+
+and the record commits after it change only `README.md`, `doc/`, `runs/`
+and `signoff/pending`.
+
 Met in release 1.4: the power target, the idle ratio, the skew across the
 hierarchy at 85 ps (whose pending row is gone), the slew margin, the lane
 table, the TX window at the top and the utilization of both levels. Open:
