@@ -105,8 +105,9 @@ clock-stage attempts, the outline and the runs.
 | `link_port` | `SIGNOFF PASS link_port: 27 passed` | `SIGNOFF PASS link_port: 28 passed` |
 | `link_bridge` | `SIGNOFF FAIL link_bridge (not signed off): 26 passed; failed: slack; open: electrical` | `SIGNOFF FAIL link_bridge (not signed off): 27 passed; failed: slack, electrical` |
 
-With the shift-mode hold now on its pending row, the top reads open on that
-row and the `tool:` row; release 1.4 is rebuilt by
+The shift-mode hold was put on its pending row after the run; no sign-off
+run of the top has been made with that row in place. Release 1.4 is rebuilt
+by
 
     git checkout 01cb1c0
     make -k signoff NUM_THREADS=8
