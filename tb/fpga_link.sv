@@ -298,6 +298,9 @@ module fpga_link #(
     if (!fpga_link_up[PORT] && core_release_time >= 0.0) begin
       fpga_link_up[PORT] = 1'b1;
       fpga_restart_time[PORT] = $realtime;
+      // n of the TX pattern counts from this edge: link cycle 0 is received at the falling edge that follows
+      tx_cycle = -1;
+      last_marker = -1;
       fpga_credits[PORT] = CREDITS;
       core_reset_window[PORT] = 1'b0;
       if ($realtime < core_release_time + 144.0) begin

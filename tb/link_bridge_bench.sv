@@ -1691,16 +1691,12 @@ package link_bridge_bench;
       reg_write(ADDR_LINK_CTRL, link_ctrl & ~32'h0F00);
     endtask
 
-    // The TX pattern's marker follows the gearbox's link-cycle counter, which advances only at edges of the
-    // partition's gated core clock. Each link cycle in which that gate is shut therefore moves the pattern's phase
-    // at the pins by one. Of three pattern runs, the second gap is 150 link cycles longer than the first, and the
-    // difference of the two phase moves gives how many of those 150 link cycles had a gated edge, modulo 4. The
-    // gate must pass none of them while halted and idle, and all of them while running.
-    task automatic core_gate_edges(bit halted);
+    // The TX pattern's link cycles count from the first rising edge of tx_clk after its restart, so every pattern
+    // run puts its markers on link cycles n with n mod 4 = 0, whether or not the partition's core clock gate was
+    // shut between the runs. Of three pattern runs, the second gap is 150 link cycles longer than the first.
+    task automatic pattern_restart_phase(bit halted);
       real start [3];
       int phase [3][PORTS];
-      real extra;
-      int extra_cycles;
       string state;
       state = halted ? "halted and idle" : "running";
       for (int p = 0; p < PORTS; p++) begin
@@ -1717,30 +1713,14 @@ package link_bridge_bench;
         tx_pattern_allowed[p] = 1'b0;
       end
 
-      // gaps measured from the writes, whose wait states vary
-      extra = ((start[2] - start[1]) - (start[1] - start[0])) / (2.0 * core_period);
-      extra_cycles = int'(extra);
-      if (extra < extra_cycles - 0.01 || extra > extra_cycles + 0.01 || extra_cycles % 4 != 2) begin
-        fail($sformatf("core gate check: the idle gaps differ by %0.2f link cycles, not 2 modulo 4", extra));
-        return;
-      end
       for (int p = 0; p < PORTS; p++) begin
-        int moved;
-        int edges;
-        int expected;
-        if (phase[0][p] < 0 || phase[1][p] < 0 || phase[2][p] < 0) begin
-          fail($sformatf("core clock gate of port %0d %s: a pattern run showed no marker", p, state));
-          continue;
-        end
-        moved = ((phase[2][p] - phase[1][p]) - (phase[1][p] - phase[0][p]) + 8) % 4;
-        edges = (extra_cycles - moved + 4) % 4;
-        expected = halted ? 0 : extra_cycles % 4;
-        if (edges != expected) begin
-          fail($sformatf("core clock gate of port %0d %s: %0d (modulo 4) of %0d link cycles had a gated edge, expected %0d",
-                         p, state, edges, extra_cycles, expected));
-        end else begin
-          note($sformatf("core clock gate of port %0d %s: %0d (modulo 4) of %0d link cycles had a gated edge",
-                         p, state, edges, extra_cycles));
+        for (int run = 0; run < 3; run++) begin
+          if (phase[run][p] < 0) begin
+            fail($sformatf("TX pattern of port %0d %s: run %0d showed no marker", p, state, run));
+          end else if (phase[run][p] != 0) begin
+            fail($sformatf("TX pattern of port %0d %s: run %0d has its markers on link cycles n = %0d mod 4 from the tx_clk restart, expected 0",
+                           p, state, run, phase[run][p]));
+          end
         end
       end
     endtask
@@ -1830,12 +1810,12 @@ package link_bridge_bench;
       set_halt(1'b1);
       check_vtimes(4, "after the halts");
 
-      // halted and idle, every partition's gates shut; running, the core gates pass every edge
+      // TX pattern phase halted and idle, with every partition gate shut, and running; the RX gate shut when idle
       cycles(200);
-      core_gate_edges(1'b1);
+      pattern_restart_phase(1'b1);
       rx_gate_idle();
       set_halt(1'b0);
-      core_gate_edges(1'b0);
+      pattern_restart_phase(1'b0);
     endtask
 
     // single-step against the same run without halts: identical release trace

@@ -66,12 +66,20 @@ module tx_gearbox (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       training_q <= 1'b0;
-      link_cycle_q <= 2'd0;
       flit_valid_q <= 1'b0;
     end else if (load) begin
       training_q <= tx_train;
-      link_cycle_q <= link_cycle_q + 2'd1;
       flit_valid_q <= pop;
+    end
+  end
+
+  // link cycles since tx_clk started, on the ungated branch with the half select, so that the marker phase
+  // follows tx_clk while the core gate is shut
+  always_ff @(posedge root_clock) begin
+    if (!reset_n) begin
+      link_cycle_q <= 2'd0;
+    end else if (load) begin
+      link_cycle_q <= link_cycle_q + 2'd1;
     end
   end
 
