@@ -121,7 +121,7 @@ build/$(1)/8_route.odb: build/$(1)/8_route.hash
 	$$(call repair_sessions,8_global_route,8_global_route_repaired)
 	$$(call run_stage,8_route,SDC_FILE=$$(call sdc,$(1)) $(OPENROAD) flow/stages/detail_route.tcl)
 
-build/$(1)/final.hash: build/$(1)/8_route.odb flow/stages/eco.tcl flow/stages/final.tcl flow/lib/extract.tcl flow/stages/final_report.tcl $(STAGE_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(call sdc,$(1)) constraints/$(1).shift.sdc FORCE
+build/$(1)/final.hash: build/$(1)/8_route.odb flow/stages/eco.tcl flow/stages/final.tcl flow/stages/latency_shift.tcl flow/lib/clock.tcl flow/lib/extract.tcl flow/stages/final_report.tcl $(STAGE_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(call sdc,$(1)) constraints/$(1).shift.sdc FORCE
 	$$(hash_inputs)
 build/$(1)/final.odb: build/$(1)/final.hash
 	$$(call run_stage,8_eco_extract,CORNER=SS IN_STAGE=8_route OUT_STAGE=8_route ECO_EXTRACT=1 SDC_FILE=$$(call sdc,$(1)) $(OPENROAD) flow/stages/eco.tcl)
@@ -129,6 +129,7 @@ build/$(1)/final.odb: build/$(1)/final.hash
 	$$(call run_stage,8_eco_ff,CORNER=FF IN_STAGE=8_eco_ss OUT_STAGE=8_eco_ff ECO_SPEF=8_route SDC_FILE=$$(call sdc,$(1)) $(OPENROAD) flow/stages/eco.tcl)
 	$$(call run_stage,8_eco,CORNER=FF IN_STAGE=8_eco_ff OUT_STAGE=8_eco ECO_SPEF=8_route SDC_FILE=constraints/$(1).shift.sdc $(OPENROAD) flow/stages/eco.tcl)
 	$$(call run_stage,9_final,SDC_FILE=$$(call sdc,$(1)) $(OPENROAD) flow/stages/final.tcl)
+	$(if $(filter link_port,$(1)),$$(call run_stage,9_final_shift,SDC_FILE=constraints/$(1).shift.sdc $(OPENROAD) flow/stages/latency_shift.tcl))
 	$$(call run_stage,9_final_FF,CORNER=FF SDC_FILE=$$(call sdc,$(1)) $(OPENROAD) flow/stages/final_report.tcl)
 
 # the GDS: the routed DEF with the kit's cells and the views of lower levels

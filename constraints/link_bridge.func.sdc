@@ -78,9 +78,9 @@ set_input_delay {*}$core_side -min 25 [get_ports scan_in*]
 set_output_delay {*}$core_side -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 
-# Resets are asserted asynchronously and released through a reset_sync in each domain, at this level and in
-# each partition, whose reset pins the ports drive directly. The bound keeps the assertion within one core cycle
-# of every synchronizer.
+# A reset input clears the first stage of a reset_sync in each domain, at this level and in each partition, whose
+# reset pins the ports drive directly, and the second stage takes the assertion and the release at a clock edge.
+# The bound keeps the clear within one core cycle of every synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn rx_rst_n*}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn rx_rst_n*}]
 

@@ -44,7 +44,7 @@ set_input_delay {*}$shift_side -min 0 $shift_inputs
 set_output_delay {*}$shift_side -max 3000 $shift_outputs
 set_output_delay {*}$shift_side -min 0 $shift_outputs
 
-# Resets stay released while the chains shift, and are asserted asynchronously otherwise. Their paths keep the
-# bound of one scan_clk period and no hold or removal check, as in the functional mode.
+# Resets are held released while the chains shift. Their paths keep the bound of one scan_clk period and no hold
+# or removal check, as in the functional mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn rx_rst_n*}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn rx_rst_n*}]

@@ -68,8 +68,8 @@ set_input_delay {*}$core_side -min 25 [get_ports scan_in*]
 set_output_delay {*}$core_side -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 
-# Resets are asserted asynchronously and released through a reset_sync in each domain. The bound keeps the
-# assertion within one core cycle of every synchronizer; release timing is the synchronizer's.
+# A reset input clears the first stage of a reset_sync in each domain, and its second stage takes the assertion
+# and the release at a clock edge. The bound keeps the clear within one core cycle of every synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
 

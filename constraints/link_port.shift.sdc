@@ -3,7 +3,8 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# test_mode high selects scan_clk at both root muxes and opens both clock gates, so every register shifts on it
+# test_mode high selects scan_clk at both root muxes, and scan_en, the gates' test enable, opens both clock gates,
+# so every register shifts on it
 set_case_analysis 1 [get_ports test_mode]
 
 # core_clk and rx_clk reach no register while the root muxes select scan_clk
@@ -31,7 +32,7 @@ set_input_delay {*}$shift_side -min 0 $shift_inputs
 set_output_delay {*}$shift_side -max 3000 $shift_outputs
 set_output_delay {*}$shift_side -min 0 $shift_outputs
 
-# Resets stay released while the chains shift, and are asserted asynchronously otherwise. Their paths keep the
-# bound of one scan_clk period and no hold or removal check, as in the functional mode.
+# Resets are held released while the chains shift. Their paths keep the bound of one scan_clk period and no hold
+# or removal check, as in the functional mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]

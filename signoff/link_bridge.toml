@@ -35,13 +35,13 @@ reason = "resets into the hardened partitions: each partition releases core_rst_
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through u_core_reset_sync on core_clk and u_ahb_core_reset_sync on hclk"
+reason = "core reset: it clears the first stages of u_core_reset_sync on core_clk and u_ahb_core_reset_sync on hclk at once, and each second stage takes the assertion and the release at an edge of its clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
-reason = "AHB reset, asserted asynchronously and released through u_ahb_reset_sync"
+reason = "AHB reset: it clears the first stage of u_ahb_reset_sync at once, and the second stage takes the assertion and the release at an hclk edge"
 
 [[crossing]]
 scheme = "other"
@@ -54,7 +54,7 @@ reason = "resets into the hardened partitions, which stay released while the cha
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 modes = ["shift"]
-reason = "resets stay released while the chains shift; the reset synchronizers, clocked by scan_clk in this mode, are loaded and unloaded like any other register"
+reason = "resets are held released while the chains shift, so the synchronizers' first stages, which have no scan twin and stay out of the chains, hold 1; the second stages are scan registers and shift with the chains"
 
 [[crossing]]
 scheme = "synchroniser"

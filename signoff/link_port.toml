@@ -24,19 +24,19 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through u_core_reset_sync"
+reason = "core reset: it clears the first stage of u_core_reset_sync at once, and the second stage takes the assertion and the release at a core_clk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
 modes = ["func"]
-reason = "rx reset, asserted asynchronously and released through u_rx_reset_sync on rx_clk and u_rx_reset_core_sync on core_clk"
+reason = "rx reset: it clears the first stages of u_rx_reset_sync on rx_clk and u_rx_reset_core_sync on core_clk at once, and each second stage takes the assertion and the release at an edge of its clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n"]
 modes = ["shift"]
-reason = "resets stay released while the chains shift; the reset synchronizers, clocked by scan_clk in this mode, are loaded and unloaded like any other register"
+reason = "resets are held released while the chains shift, so the synchronizers' first stages, which have no scan twin and stay out of the chains, hold 1; the second stages are scan registers and shift with the chains"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -36,6 +36,21 @@ proc clock_latencies {} {
   return $latencies
 }
 
+# one line a clock, its name and the mean latency of its registers at the slow corner in ps
+proc write_clock_latencies {file access} {
+  set stream [open $file $access]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set values {}
+    dict for {pin corners} $pins {
+      lappend values {*}[dict values $corners]
+    }
+    if {[llength $values] > 0} {
+      puts $stream [format "%s %.1f" $clock [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
+  close $stream
+}
+
 # mean latency of some registers, from a table of latencies if one is given
 proc mean_clock_latency {insts {latencies {}}} {
   if {[dict size $latencies] == 0} {

@@ -35,13 +35,13 @@ set duty_trim_cells {AND4x2_ASAP7_75t_L}
 set duty_tie_cell TIEHIx1_ASAP7_75t_R
 set duty_target_ps -17.0
 
-# mean core_clk latency inside the routed partition, from its partition pin, at the slow corner
-proc partition_latency {} {
+# mean latency of a clock's registers inside the routed partition, from its partition pin, at the slow corner
+proc partition_latency {clock} {
   set stream [open $::partition_dir/clock_latency.txt]
   set text [read $stream]
   close $stream
-  if {![regexp {core_clk ([0-9.]+)} $text -> latency]} {
-    error "clock: no core_clk latency in $::partition_dir/clock_latency.txt"
+  if {![regexp "(?n)^$clock (\[0-9.\]+)\$" $text -> latency]} {
+    error "clock: no $clock latency in $::partition_dir/clock_latency.txt"
   }
   return $latency
 }
@@ -327,7 +327,7 @@ proc clock_balance {} {
 
   # the farthest partition, with its trim, sets the pace: the nearer branches are delayed to it, and the top's
   # own tree, SRAMs included, to the partitions' registers behind it
-  set inner [partition_latency]
+  set inner [partition_latency core_clk]
   foreach partition $::partitions buffer $::partition_buffers {
     trim_duty $partition $buffer
   }
@@ -558,7 +558,7 @@ set shift_chain_step_ps 15.0
 proc clock_balance_shift {} {
   set latencies [clock_latencies]
   set top [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
-  set inner [partition_latency]
+  set inner [partition_latency scan_clk]
   foreach partition [instances_of link_port] {
     set pin [$partition getName]/scan_clk
     delay_loads [list $pin] [list pin_latency $pin] [expr {$top - $inner - $::shift_partition_lead}] \

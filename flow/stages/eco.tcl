@@ -9,7 +9,10 @@ source $flow_dir/lib/extract.tcl
 #   CORNER=FF  a swapped cell on a path that now misses hold goes back one flavour, round by round, then cells on
 #              short paths that still miss hold go one flavour slower; the make rule runs this in the functional
 #              and then in the shift mode.
-# Clock cells, fixed cells, sequential cells and macros keep their masters.
+# Fixed cells and macros keep their masters. Clock cells and registers keep theirs in the swap rounds, with three
+# exceptions: the SS session steps the duty trims and branch buffers ahead of each partition's core_clk pin and,
+# in the partition, the forwarded clock's inverter and output buffer, and the FF sessions may step a launching
+# register on a short path that misses hold.
 set corner $::env(CORNER)
 load_built_stage $out_dir/$::env(IN_STAGE).odb $corner
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib/design.tcl
 source $flow_dir/lib/extract.tcl
+source $flow_dir/lib/clock.tcl
 
 load_built_stage $out_dir/8_eco.odb
 
@@ -25,17 +26,7 @@ write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
 
 # mean register latency of each clock at the slow corner, which the level above balances against
-set stream [open $out_dir/clock_latency.txt w]
-dict for {clock pins} [::clock_arrival::latencies] {
-  set values {}
-  dict for {pin corners} $pins {
-    lappend values {*}[dict values $corners]
-  }
-  if {[llength $values] > 0} {
-    puts $stream [format "%s %.1f" $clock [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]]
-  }
-}
-close $stream
+write_clock_latencies $out_dir/clock_latency.txt w
 
 report_stage 9_final
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_dir/9_final.rpt

@@ -1,4 +1,6 @@
-module reset_sync (
+module reset_sync #(
+  parameter bit ASSERT_AT_EDGE = 1'b1
+) (
   input  logic clock,
   input  logic reset_n_async,
   output logic reset_n_sync
@@ -7,9 +9,6 @@ module reset_sync (
   logic stage1_q;
   logic stage2_q;
 
-  // The input clears the first stage at once, and the second stage takes it at the next edge, so every register
-  // of the domain sees the assertion at one edge; a second stage with a clear of its own would let registers
-  // sample the assertion in their setup windows and take it at different edges. The release passes both stages.
   always_ff @(posedge clock or negedge reset_n_async) begin
     if (!reset_n_async) begin
       stage1_q <= 1'b0;
@@ -18,8 +17,21 @@ module reset_sync (
     end
   end
 
-  always_ff @(posedge clock) begin
-    stage2_q <= stage1_q;
+  // The input clears the first stage at once and the second stage takes it at the next edge, so every register of
+  // the domain sees the assertion at one edge. A copy that must act before the next edge clears both stages, and
+  // its registers may then take the assertion at different edges.
+  if (ASSERT_AT_EDGE) begin : g_at_edge
+    always_ff @(posedge clock) begin
+      stage2_q <= stage1_q;
+    end
+  end else begin : g_at_once
+    always_ff @(posedge clock or negedge reset_n_async) begin
+      if (!reset_n_async) begin
+        stage2_q <= 1'b0;
+      end else begin
+        stage2_q <= stage1_q;
+      end
+    end
   end
 
   assign reset_n_sync = stage2_q;

@@ -34,6 +34,7 @@ module link_port (
   logic        rx_gated;
   logic        rx_gate_enable;
   logic        core_reset_n;
+  logic        launch_core_reset_n;
   logic        rx_reset_core_n;
   logic        read_reset_n;
   logic        rx_reset_n;
@@ -115,6 +116,17 @@ module link_port (
     .clock         (core_root),
     .reset_n_async (core_rst_n),
     .reset_n_sync  (core_reset_n)
+  );
+
+  // The TX launch registers, the half select and the forwarded clock must take the core reset before the next
+  // tx_clk rising edge, so their copy is asserted at once. Taken at different edges, it still leaves each link
+  // cycle whole or absent at the pins, because tx_clk follows half a core cycle after the lanes.
+  reset_sync #(
+    .ASSERT_AT_EDGE (1'b0)
+  ) u_launch_reset_sync (
+    .clock         (core_root),
+    .reset_n_async (core_rst_n),
+    .reset_n_sync  (launch_core_reset_n)
   );
 
   reset_sync u_rx_reset_core_sync (
@@ -277,20 +289,21 @@ module link_port (
   );
 
   tx_gearbox u_tx_gearbox (
-    .clock          (core_gated),
-    .root_clock     (core_root),
-    .reset_n        (core_reset_n),
-    .credit_reset_n (read_reset_n),
-    .link_run       (link_run),
-    .tx_train       (tx_train),
-    .tx_div         (tx_div),
-    .head_valid     (head_valid),
-    .head_flit      (head_flit),
-    .credit_add     (fifo_read),
-    .pop            (pop),
-    .busy           (gearbox_busy),
-    .launch_reset_n (launch_reset_n),
-    .launch_data    (launch_data)
+    .clock               (core_gated),
+    .root_clock          (core_root),
+    .reset_n             (core_reset_n),
+    .launch_core_reset_n (launch_core_reset_n),
+    .credit_reset_n      (read_reset_n),
+    .link_run            (link_run),
+    .tx_train            (tx_train),
+    .tx_div              (tx_div),
+    .head_valid          (head_valid),
+    .head_flit           (head_flit),
+    .credit_add          (fifo_read),
+    .pop                 (pop),
+    .busy                (gearbox_busy),
+    .launch_reset_n      (launch_reset_n),
+    .launch_data         (launch_data)
   );
 
   tx_clock_divider u_tx_clk_div (
@@ -311,7 +324,7 @@ module link_port (
     .FALLING_EDGE (1'b1)
   ) u_tx_clk_out (
     .clock       (core_root),
-    .reset_n     (core_reset_n),
+    .reset_n     (launch_core_reset_n),
     .launch_data (tx_div),
     .lane_out    (tx_clk)
   );

@@ -2,6 +2,7 @@ module tx_gearbox (
   input  logic        clock,
   input  logic        root_clock,
   input  logic        reset_n,
+  input  logic        launch_core_reset_n,
   input  logic        credit_reset_n,
   input  logic        link_run,
   input  logic        tx_train,
@@ -31,7 +32,7 @@ module tx_gearbox (
   // half select on the ungated branch: high when the next core cycle carries the rising-edge ui,
   // which is the cycle whose middle has the tx_clk rising edge
   always_ff @(posedge root_clock) begin
-    if (!reset_n) begin
+    if (!launch_core_reset_n) begin
       high_half_q <= 1'b1;
     end else begin
       high_half_q <= !tx_div;
@@ -107,7 +108,7 @@ module tx_gearbox (
   // the lane launch registers take the core reset only at an edge that would start a link cycle: a link cycle
   // whose upper half is on the lanes ends with its true lower half and credit bit, because its tx_clk rising
   // edge may already have passed when the reset arrives
-  assign launch_reset_n = reset_n || !high_half_q;
+  assign launch_reset_n = launch_core_reset_n || !high_half_q;
 
   assign busy = flit_valid_q || credit_q || credit_add_q || (owed_q != 5'd0) || training_q;
 
