@@ -668,8 +668,11 @@ state. All other errors start in the cycle after the address phase.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in each domain that it resets. A reset input must stay asserted for
+A reset input may be asserted at any time. Each domain that it resets takes the
+assertion at one edge of its clock, the first or second edge after the input
+falls, and the release two edges after the input rises, through a two-flop
+synchronizer. Only the TX lanes and ``tx_clk`` take a core reset at once, as
+described under requests that meet. A reset input must stay asserted for
 at least 8 cycles of its domain's clock, and that clock must run during those
 cycles. All three resets are asserted together at power-up.
 
@@ -821,11 +824,10 @@ Requests that meet
        the next rising edge of ``core_clk``, and ``tx_clk`` falls at the
        falling edge after that. The lanes are 0 from the next edge that
        would start a link cycle. A flit completed in this way is delivered,
-       although the reset discards every flit behind it. The last ``tx_clk``
-       edge comes at most 1.5 core cycles after ``core_rst_n`` is asserted.
-       Release 1.0 cut the link cycle when the reset came within the half
-       core cycle after the rising edge, and the TX reset ECO of release 1.1
-       removed that case.
+       although the reset discards every flit behind it. A reset that
+       reaches ``u_tx_clk_out`` within its setup time of that rising edge may
+       have either effect. The last ``tx_clk`` edge comes at most 1.5 core
+       cycles after ``core_rst_n`` is asserted.
    * - Flit with a domain not below ``NUM_DOMAINS``
      - Dropped at the top's input. The source port's ``FLIT_ERROR`` bit is set and
        the credit is returned.

@@ -168,7 +168,9 @@ half with the valid bit in the core cycle whose middle holds the ``tx_clk``
 rising edge and the lower half with the credit bit in the next. The 33 launch
 registers (``u_tx_lane[0]`` to ``u_tx_lane[32]``) run on the rising edge of the
 ungated ``core_clk``, one bit per core cycle per lane. The half-select is a
-register on the ungated branch that follows the divider. The launch inputs are
+register on the ungated branch that follows the divider, and so is the link
+cycle count that places the training markers, so the markers stay on link cycles
+``n mod 4 = 0`` while the core gate is shut. The launch inputs are
 formed from the gearbox registers and are 0 when it holds neither a flit nor a
 credit, and in TX training they carry the pattern instead. A change into or out
 of TX training takes effect at a load, so it never splits a flit.
@@ -212,13 +214,12 @@ arrives after the rising edge leaves the lower half and credit bit to be
 launched at the next rising edge of ``core_clk``, and the falling edge of
 ``tx_clk`` comes as usual. The lanes are 0 from the next edge that would start
 a link cycle. So the last ``tx_clk`` edge comes at most one core cycle after the
-reset reaches the launch registers through the synchronizer's clear. That way
-took at most 0.35 ns at SS in the layout of release 1.1
+reset reaches the launch registers through the clear of ``u_launch_reset_sync``.
+That way took at most 0.35 ns at SS in the layout of release 1.1
 (``runs/eco-tx-reset.rst``), so the last edge comes within 1.5 core cycles of
-the assertion of ``core_rst_n``. The fix came as the TX reset ECO of release
-1.1 and is part of the RTL from release 1.2 on. The release 1.0 RTL reset the
-launch registers at the first rising edge in reset and cut a link cycle when
-the reset arrived within the half core cycle after its ``tx_clk`` rising edge.
+the assertion of ``core_rst_n``. A reset that reaches ``u_tx_clk_out`` inside
+its setup window before a ``tx_clk`` rising edge lets that edge through or holds
+it back, and the lanes carry the whole upper half either way.
 
 The FPGA must stop sending and flush within 8 + 32 = 40 link cycles of the last
 ``tx_clk`` edge. The divider's run register is cleared at the first rising edge
@@ -462,8 +463,9 @@ shift mode.
      - Ungated branch
      - Enable terms
    * - partition ``u_core_gate``
-     - TX launch registers, divider, gearbox half-select, enable logic, RX FIFO
-       read-side synchronizers, status synchronizers, link restart hold,
+     - TX launch registers, divider, gearbox half-select and link cycle count,
+       enable logic, RX FIFO read-side synchronizers, status synchronizers, link
+       restart hold,
        ``core_run``, ``cfg_rx_train`` and ``cfg_tx_train`` input registers
      - ``core_run``, core reset, RX reset, training active or within 64 core
        cycles after both training inputs fall, FIFO not empty, a flit in the
@@ -508,9 +510,19 @@ the first capture edge of the flit.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a ``reset_sync`` (two
-registers) in every domain that it resets. Only these synchronizers have an
-asynchronous reset, so every functional register can be a scan register.
+A reset input may fall at any time. In every domain that it resets it clears
+the first register of a ``reset_sync`` at once, and the second register takes
+the assertion at the next edge of the domain's clock and the release two edges
+after the input rises. The copy that the domain's registers and gate enables take
+is that second register, so all of them take the assertion at one edge,
+whatever the phase of the input. Only the first registers have an asynchronous
+reset, so every other register can be a scan register.
+
+One copy is taken at once. ``u_launch_reset_sync`` in each partition clears both
+of its registers, because the TX launch registers, the half-select and
+``u_tx_clk_out`` must hold back a ``tx_clk`` rising edge that is less than a core
+cycle away (link restart hold). These registers may take that copy at different
+edges, and each link cycle still reaches the pins whole or not at all.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +533,8 @@ asynchronous reset, so every functional register can be a scan register.
    * - ``core_rst_n``
      - top core domain (``u_core_reset_sync``), top ``hclk`` domain for the
        ERROR response (``u_ahb_core_reset_sync``), each partition's core domain
-       (``u_core_reset_sync``) and, as the link reset from the restart hold
+       (``u_core_reset_sync``), each partition's TX launch registers
+       (``u_launch_reset_sync``) and, as the link reset from the restart hold
        through a two-flop synchronizer, each partition's RX FIFO write side
    * - ``rx_rst_n<p>``
      - partition ``p`` ``rx_clk`` domain (``u_rx_reset_sync``) and its core
@@ -531,13 +544,18 @@ asynchronous reset, so every functional register can be a scan register.
      - top ``hclk`` domain (``u_ahb_reset_sync``)
 
 A reset must stay asserted for at least 8 cycles of its domain's clock. The
-synchronizer's output falls at once and rises 2 edges after the input, and the
-gate, which has the reset as an enable term, passes the clock within 2 edges, so
+copy falls one edge after the input and rises 2 edges after it, and the gate,
+which has the copy as an enable term, passes the clock from the next edge, so
 the gated registers see at least 8 reset edges.
 
 A core reset is also a link reset, as the link restart hold describes. An RX
-reset's copy in the core domain clears the owed credits and the FIFO read
-pointer in the same cycle, so no credit for a discarded flit is ever sent.
+reset's copy in the core domain clears the owed credits, the FIFO read pointer
+and the write pointer's synchronizer in the same cycle, so no credit for a
+discarded flit is ever sent. The FIFO's read side takes the RX reset by the third
+core edge after ``rx_rst_n`` falls. The write side takes it two ``rx_clk`` periods
+after its own copy falls, and its reset pointer then needs the two synchronizer
+stages and a core edge to act on the empty test, so the read side never compares
+a reset write pointer with an old read pointer.
 
 The AHB slave's own reset ends at the second rising edge of ``hclk`` after
 ``hresetn`` rises, when ``u_ahb_reset_sync`` releases it. The slave can't see
