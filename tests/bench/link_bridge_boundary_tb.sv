@@ -6,6 +6,7 @@ module link_bridge_boundary_tb;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_LINK_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_LINK_STATUS = 12'h008;
   localparam logic [11:0] ADDR_RUN_STATUS = 12'h080;
   localparam logic [11:0] ADDR_RATIO = 12'h100;
   localparam logic [11:0] ADDR_VTIME = 12'h200;
@@ -125,11 +126,13 @@ module link_bridge_boundary_tb;
     end
   end
 
+  real rx_half [PORTS] = '{1.0, 1.0, 1.0, 1.0};
+
   for (genvar p = 0; p < PORTS; p++) begin : g_rx_clock
     initial begin
       #(0.29 * (p + 1));
       forever begin
-        #1.0;
+        #(rx_half[p]);
         rx_clk[p] = ~rx_clk[p];
       end
     end
@@ -549,6 +552,339 @@ module link_bridge_boundary_tb;
     #100.0;
   endtask
 
+  // fpga links: transmitters with unskewed lanes that hold link active, receivers that count credits and
+  // record the link cycle of every flit
+
+  localparam int FPGA_CREDITS = 16;
+
+  bit               fpga_on = 1'b0;
+  bit [PORTS-1:0]   fpga_pattern = '0;
+  int               fpga_credits [PORTS];
+  logic [63:0]      fpga_queue [PORTS][$];
+  real              fpga_last_edge [PORTS];
+  logic [63:0]      received_flit [$];
+  real              received_time [$];
+  int               received_port [$];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_fpga
+    logic [32:0] rise_lanes;
+    logic [32:0] fall_lanes;
+    logic [32:0] tx_rise;
+    int          link_number = 0;
+    int          active_run = 0;
+
+    initial begin
+      fpga_credits[p] = FPGA_CREDITS;
+      fpga_last_edge[p] = -100.0;
+      rise_lanes = '0;
+      fall_lanes = '0;
+    end
+
+    // lanes change half-way between rx_clk edges, so they are centred on them
+    always @(negedge rx_clk[p]) begin
+      #(rx_half[p] / 2.0);
+      rise_lanes = '0;
+      fall_lanes = '0;
+      link_number++;
+      if (!rx_rst_n[p] || $realtime - fpga_last_edge[p] > 6.0) begin
+        fpga_credits[p] = FPGA_CREDITS;
+      end
+      if (fpga_pattern[p]) begin
+        active_run = 0;
+        if (link_number % 4 == 0) begin
+          rise_lanes = '1;
+        end
+      end else if (fpga_on) begin
+        if (fpga_queue[p].size() > 0 && fpga_credits[p] > 0 && active_run >= 4 && rx_rst_n[p]) begin
+          rise_lanes = {1'b1, fpga_queue[p][0][63:32]};
+          fall_lanes = {1'b1, fpga_queue[p][0][31:0]};
+          void'(fpga_queue[p].pop_front());
+          fpga_credits[p]--;
+        end else begin
+          fall_lanes[32] = 1'b1;
+        end
+        active_run++;
+      end else begin
+        active_run = 0;
+      end
+      {rx_frame[p], rx_data[p]} = rise_lanes;
+    end
+
+    always @(posedge rx_clk[p]) begin
+      #(rx_half[p] / 2.0);
+      {rx_frame[p], rx_data[p]} = fall_lanes;
+    end
+
+    always @(posedge tx_clk[p]) begin
+      fpga_last_edge[p] = $realtime;
+      tx_rise = {tx_frame[p], tx_data[p]};
+    end
+
+    always @(negedge tx_clk[p]) begin
+      fpga_last_edge[p] = $realtime;
+      if (fpga_on && tx_rise[32]) begin
+        received_flit.push_back({tx_rise[31:0], tx_data[p]});
+        received_time.push_back($realtime);
+        received_port.push_back(p);
+      end
+      if (fpga_on && tx_frame[p]) begin
+        fpga_credits[p]++;
+        if (fpga_credits[p] > FPGA_CREDITS) begin
+          fail($sformatf("fpga %0d holds %0d credits", p, fpga_credits[p]));
+        end
+      end
+    end
+  end
+
+  task automatic wait_status(logic [3:0] locked, real timeout);
+    logic [31:0] value;
+    real limit;
+    limit = $realtime + timeout;
+    value = '0;
+    while (value[3:0] != locked && $realtime < limit) begin
+      expect_okay(1'b0, ADDR_LINK_STATUS, '0, value);
+    end
+    if (value[3:0] != locked) begin
+      fail($sformatf("LINK_STATUS reads %08h after %0.0f ns of training", value, timeout));
+    end
+  endtask
+
+  // rx training of the source ports; the pattern stops 8 link cycles before training ends
+  task automatic train_sources(logic [3:0] ports);
+    phase = "rx training";
+    reg_write(ADDR_LINK_CTRL, {28'd0, ports});
+    #20.0;
+    fpga_pattern = ports;
+    wait_status(ports, 4000.0);
+    fpga_pattern = '0;
+    #40.0;
+    reg_write(ADDR_LINK_CTRL, 32'h0);
+  endtask
+
+  task automatic tick();
+    @(negedge core_clk);
+    run_tick = 1'b1;
+    @(negedge core_clk);
+    run_tick = 1'b0;
+    #4.0;
+  endtask
+
+  function automatic logic [63:0] slot_flit(int destination, int domain, int stamp, int source, int number);
+    return {2'(destination), 5'(domain), 10'(stamp), 2'(source), 25'(number), 20'h5A5A5};
+  endfunction
+
+  task automatic wait_queues_empty();
+    real limit;
+    limit = $realtime + 2000.0;
+    while ((fpga_queue[0].size() != 0 || fpga_queue[1].size() != 0 || fpga_queue[2].size() != 0) &&
+           $realtime < limit) begin
+      @(negedge core_clk);
+    end
+    if ($realtime >= limit) begin
+      fail("source fpgas could not send their flits");
+    end
+  endtask
+
+  // one destination and one domain. A drain releases the flits stamped s while other sources append flits stamped
+  // s + 2 to the same list, which then wait and begin the next drain. Every flit of a drain must leave in the link
+  // cycle after the one before it, since one list is picked every two core cycles.
+  localparam int SLOT_DESTINATION = 3;
+  localparam int SLOT_DOMAIN = 1;
+
+  int slot_gaps = 0;
+  bit appends_pushed = 1'b0;
+
+  task automatic run_release_slot();
+    int drains;
+    int stamp;
+    int appended;
+    int count;
+    int sent_number;
+    int start_ps;
+    int gap_ps;
+    int got;
+    real previous;
+    real limit;
+    logic [63:0] expected [$];
+    logic [63:0] appends [$];
+    logic [63:0] flit;
+    int place;
+
+    drains = 300;
+    void'($value$plusargs("drains=%d", drains));
+    rx_half = '{0.9997, 1.0004, 0.9991, 1.0};
+    power_up();
+    fpga_on = 1'b1;
+    #200.0;
+    train_sources(4'b0111);
+    reg_write(ratio_address(SLOT_DOMAIN), 32'h0001_0001);
+    @(negedge core_clk);
+    run_halt = 1'b0;
+    #20.0;
+
+    stamp = 0;
+    appended = 0;
+    sent_number = 0;
+    expected.delete();
+    tick();
+    for (int drain = 0; drain < drains; drain++) begin
+      phase = $sformatf("drain %0d, stamp %0d", drain, stamp);
+
+      // top up the list to 4 to 19 flits stamped s, from sources 0 and 1
+      count = $urandom_range(4, 19);
+      if (count < appended) begin
+        count = appended;
+      end
+      for (int k = appended; k < count; k++) begin
+        flit = slot_flit(SLOT_DESTINATION, SLOT_DOMAIN, stamp, k % 2, sent_number++);
+        fpga_queue[k % 2].push_back(flit);
+        expected.push_back(flit);
+      end
+      wait_queues_empty();
+      #40.0;
+      received_flit.delete();
+      received_time.delete();
+      received_port.delete();
+
+      // the tick makes them eligible; 2 to 11 appends stamped s + 2 start at a random point of the drain
+      appended = $urandom_range(2, 11);
+      appends.delete();
+      for (int k = 0; k < appended; k++) begin
+        appends.push_back(slot_flit(SLOT_DESTINATION, SLOT_DOMAIN, (stamp + 2) % 1024, (k % 2 == 0) ? 2 : 0,
+                                    sent_number++));
+      end
+      // An append reaches the buffer some 15 core cycles after it is queued here, and the picks begin some 7 after
+      // this point, so the first append is allocated within a few cycles of the last pick but one.
+      start_ps = $urandom_range(2000 * count - 16000 > 0 ? 2000 * count - 16000 : 0, 2000 * count - 5000);
+      gap_ps = $urandom_range(1, 3) * 1000 - 37 * (drain % 5);
+      appends_pushed = 1'b0;
+      fork
+        begin
+          #(start_ps / 1000.0);
+          foreach (appends[k]) begin
+            fpga_queue[int'(appends[k][46:45])].push_back(appends[k]);
+            #(gap_ps / 1000.0);
+          end
+          appends_pushed = 1'b1;
+        end
+      join_none
+      tick();
+
+      // every flit of the drain, each one link cycle after the one before
+      limit = $realtime + 400.0;
+      got = 0;
+      while (got < count && $realtime < limit) begin
+        @(negedge core_clk);
+        while (received_flit.size() > 0) begin
+          flit = received_flit.pop_front();
+          if (received_port[0] != SLOT_DESTINATION) begin
+            fail($sformatf("flit %016h left on port %0d", flit, received_port[0]));
+          end
+          place = -1;
+          foreach (expected[k]) begin
+            if (place < 0 && expected[k] == flit) begin
+              place = k;
+            end
+          end
+          if (place < 0) begin
+            fail($sformatf("flit %016h is not one of the %0d eligible flits", flit, count));
+          end else begin
+            for (int k = 0; k < place; k++) begin
+              if (expected[k][46:45] == flit[46:45]) begin
+                fail($sformatf("flit %016h left before %016h of the same source", flit, expected[k]));
+              end
+            end
+            expected.delete(place);
+          end
+          if (got > 0 && received_time[0] - previous > 2.001) begin
+            slot_gaps++;
+            fail($sformatf("flit %0d of %0d left %0.1f core cycles after the one before, expected 2", got + 1, count,
+                           (received_time[0] - previous) / core_period));
+          end
+          previous = received_time[0];
+          void'(received_time.pop_front());
+          void'(received_port.pop_front());
+          got++;
+        end
+      end
+      if (got < count) begin
+        fail($sformatf("%0d of %0d eligible flits left within 400 ns", got, count));
+      end
+      wait (appends_pushed);
+
+      // the appends are stored before the next virtual edge
+      expected = appends;
+      stamp = (stamp + 2) % 1024;
+      tick();
+    end
+    $display("note: %0d release gaps in %0d drains", slot_gaps, drains);
+  endtask
+
+  // core and ahb resets asserted and released at random phases, then register access
+  task automatic run_reset_edges();
+    int delay_ps;
+    power_up();
+    phase = "resets at random phases";
+    for (int trial = 0; trial < 16; trial++) begin
+      delay_ps = $urandom_range(1, 7999);
+      #(delay_ps / 1000.0);
+      if (trial % 3 != 1) begin
+        core_rst_n = 1'b0;
+      end
+      if (trial % 3 != 0) begin
+        hresetn = 1'b0;
+      end
+      delay_ps = $urandom_range(3000, 30000);
+      #(delay_ps / 1000.0);
+      core_rst_n = 1'b1;
+      delay_ps = $urandom_range(1, 7999);
+      #(delay_ps / 1000.0);
+      hresetn = 1'b1;
+      #100.0;
+    end
+    #200.0;
+    reg_check(ADDR_ID, {24'h4C42_01, 8'(num_domains)});
+    reg_write(ADDR_LINK_CTRL, 32'h0000_0A05);
+    reg_check(ADDR_LINK_CTRL, 32'h0000_0A05);
+    reg_write(ADDR_LINK_CTRL, 32'h0);
+  endtask
+
+`ifdef INTERNAL_NETS
+  // every synchronized reset copy changes only in the time step of a rising edge of its own clock
+  real core_root_edge = -1.0;
+  real hclk_root_edge = -1.0;
+
+  always @(posedge dut.core_root) begin
+    core_root_edge = $realtime;
+  end
+
+  always @(posedge dut.hclk_root) begin
+    hclk_root_edge = $realtime;
+  end
+
+  function automatic void check_copy(string name, real clock_edge, logic value);
+    if (value === 1'bx || $realtime == 0.0) begin
+      return;
+    end
+    if ($realtime != clock_edge) begin
+      fail($sformatf("%s changed to %0d %0.3f ns after the last rising edge of its clock", name, value,
+                     $realtime - clock_edge));
+    end
+  endfunction
+
+  always @(dut.u_core_reset_sync.reset_n_sync) begin
+    check_copy("u_core_reset_sync.reset_n_sync", core_root_edge, dut.u_core_reset_sync.reset_n_sync);
+  end
+
+  always @(dut.u_ahb_reset_sync.reset_n_sync) begin
+    check_copy("u_ahb_reset_sync.reset_n_sync", hclk_root_edge, dut.u_ahb_reset_sync.reset_n_sync);
+  end
+
+  always @(dut.u_ahb_core_reset_sync.reset_n_sync) begin
+    check_copy("u_ahb_core_reset_sync.reset_n_sync", hclk_root_edge, dut.u_ahb_core_reset_sync.reset_n_sync);
+  end
+`endif
+
   initial begin
     void'($value$plusargs("test=%s", run_name));
     fork
@@ -563,6 +899,8 @@ module link_bridge_boundary_tb;
       "ratio_bits": run_ratio_bits();
       "address_map": run_address_map();
       "tx_restart": run_tx_restart();
+      "release_slot": run_release_slot();
+      "reset_edges": run_reset_edges();
       default: fail($sformatf("unknown test %s", run_name));
     endcase
     if (failures == 0) begin
