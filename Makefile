@@ -341,25 +341,40 @@ check-scan-plan: build/link_port/5_global_place.odb build/link_bridge/1_synth.v
 model:
 	$(MAKE) -C model
 
-# edges of the partition's gated clocks in Icarus against training, fifo writes and queue pushes. The bench reaches
-# the gated nets by name, which the flattened design of sign-off's mutant runs lacks, so this run is kept apart.
+# runs that reach nets inside the design by name, which the flattened design of sign-off's mutant runs lacks, so they
+# are kept apart: edges of the partition's gated clocks and the split of an rx reset in Icarus, and the reset copies
+# of both levels against their clock edges (the top in Verilator)
 GATES_DIR ?= build/gates
+PORT_INTERNAL_RUNS := gate_activity tx_marker_phase reset_edges rx_reset_split
+BRIDGE_INTERNAL_RUNS := reset_edges
+BRIDGE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/link_bridge.json'))['files']))")
 .PHONY: check-gates
 check-gates:
-	@for tool in tclsh iverilog vvp; do \
+	@for tool in tclsh iverilog vvp verilator python3; do \
 	  command -v $$tool > /dev/null || { echo "check-gates: FAIL, $$tool not found"; exit 1; }; \
 	done
 	@mkdir -p $(GATES_DIR)
 	@echo 'source scripts/cell_models.tcl; if {[catch {cell_models $(GATES_DIR)/cells} message]} {puts $$message; exit 1}' | tclsh
-	@iverilog -g2012 -DGATE_ACTIVITY -s link_port_gate_tb -o $(GATES_DIR)/gates.vvp tests/bench/link_port_gate_tb.sv \
+	@iverilog -g2012 -DINTERNAL_NETS -s link_port_gate_tb -o $(GATES_DIR)/gates.vvp tests/bench/link_port_gate_tb.sv \
 	  $(PORT_RTL) $(GATES_DIR)/cells/*.v > $(GATES_DIR)/compile.log 2>&1 \
 	  || { grep -v sorry $(GATES_DIR)/compile.log | head -20; echo "check-gates: FAIL, Icarus cannot compile the bench"; exit 1; }
-	@vvp -n $(GATES_DIR)/gates.vvp +test=gate_activity > $(GATES_DIR)/gate_activity.log 2>&1; \
-	status=$$?; \
-	grep -E "CHECK FAIL|BENCH (PASS|FAIL)|ERROR|error" $(GATES_DIR)/gate_activity.log; \
-	if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $(GATES_DIR)/gate_activity.log \
-	  || grep -Eq "BENCH FAIL|ERROR|error" $(GATES_DIR)/gate_activity.log; then \
-	  echo "check-gates: FAIL, see $(GATES_DIR)/gate_activity.log"; exit 1; fi; \
+	@verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DINTERNAL_NETS \
+	  --top-module link_bridge_boundary_tb --Mdir $(GATES_DIR)/bridge -o bridge tests/bench/link_bridge_boundary_tb.sv \
+	  $(BRIDGE_RTL) $(GATES_DIR)/cells/*.v > $(GATES_DIR)/bridge_build.log 2>&1 \
+	  || { grep -i error $(GATES_DIR)/bridge_build.log | head -20; echo "check-gates: FAIL, Verilator cannot build the top bench"; exit 1; }
+	@failed=0; \
+	for run in $(PORT_INTERNAL_RUNS) $(addprefix bridge_,$(BRIDGE_INTERNAL_RUNS)); do \
+	  case $$run in \
+	    bridge_*) $(GATES_DIR)/bridge/bridge +test=$${run#bridge_} +period_ns=1.0 > $(GATES_DIR)/$$run.log 2>&1;; \
+	    *) vvp -n $(GATES_DIR)/gates.vvp +test=$$run > $(GATES_DIR)/$$run.log 2>&1;; \
+	  esac; \
+	  status=$$?; \
+	  grep -E "CHECK FAIL|BENCH (PASS|FAIL)|ERROR|error" $(GATES_DIR)/$$run.log | sed "s/^/$$run: /"; \
+	  if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $(GATES_DIR)/$$run.log \
+	    || grep -Eq "BENCH FAIL|ERROR|error" $(GATES_DIR)/$$run.log; then \
+	    echo "check-gates: run $$run FAILED, see $(GATES_DIR)/$$run.log"; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "check-gates: FAIL"; exit 1; fi; \
 	echo "check-gates: PASS"
 
 # scan shift through every chain of a level, on its routed database once it exists

@@ -116,5 +116,6 @@ top = "link_port_gate_tb"
 files = ["tests/bench/link_port_gate_tb.sv"]
 inc = []
 defines = []
-plusargs = ["+test=status_retrain", "+test=status_resets", "+test=queues_full"]
+plusargs = ["+test=status_retrain", "+test=status_resets", "+test=queues_full", "+test=tx_marker_phase", "+test=reset_edges",
+            "+test=rx_reset_split"]
 timescale = "1ns/1ps"

@@ -232,6 +232,34 @@ module link_port_gate_tb;
     end
   end
 
+  // link cycle n counts from the first tx_clk rising edge after each restart; a marker is a link cycle whose
+  // rising-edge ui is 1 and whose falling-edge ui is 0 on all 33 lanes
+  real         tx_last_rise = -100.0;
+  int          tx_link_cycle = 0;
+  logic [32:0] tx_rise_lanes = '0;
+  bit          phase_checking = 1'b0;
+  int          phase_markers = 0;
+
+  always @(posedge tx_clk) begin
+    if ($realtime - tx_last_rise > 5.0) begin
+      tx_link_cycle = 0;
+    end else begin
+      tx_link_cycle++;
+    end
+    tx_last_rise = $realtime;
+    tx_rise_lanes = {tx_frame, tx_data};
+  end
+
+  always @(negedge tx_clk) begin
+    if (phase_checking && tx_rise_lanes === '1 && {tx_frame, tx_data} === '0) begin
+      phase_markers++;
+      if (tx_link_cycle % 4 != 0) begin
+        fail($sformatf("tx marker in link cycle %0d after the tx_clk restart (n mod 4 = %0d)", tx_link_cycle,
+                       tx_link_cycle % 4));
+      end
+    end
+  end
+
   // top side: takes every offered flit, sends against the tx queue credits
 
   int queue_credits = QUEUE_CREDITS;
@@ -248,7 +276,7 @@ module link_port_gate_tb;
     end
     if (checking && up_valid === 1'b1 && up_ready) begin
       if (up_expected.size() == 0) begin
-        fail($sformatf("up flit %016h not sent by the fpga", up_flit));
+        fail($sformatf("up flit %016h not sent by the fpga%s", up_flit, repeat_note(up_flit)));
       end else begin
         if (up_flit !== up_expected[0]) begin
           fail($sformatf("up flit %016h, expected %016h", up_flit, up_expected[0]));
@@ -264,6 +292,15 @@ module link_port_gate_tb;
     high = 32'(number) * 32'h9E37_79B1 ^ {16'h5A3C, 16'(down)};
     low = ~(32'(number) * 32'h85EB_CA6B);
     return {high, low};
+  endfunction
+
+  function automatic string repeat_note(logic [63:0] flit);
+    for (int number = 0; number < rx_sent; number++) begin
+      if (flit == flit_value(number, 1'b0)) begin
+        return $sformatf(", flit %0d since power-up delivered a second time", number + 1);
+      end
+    end
+    return "";
   endfunction
 
   task automatic send_down(int count);
@@ -498,9 +535,196 @@ module link_port_gate_tb;
     traffic(8, 8);
   endtask
 
-`ifdef GATE_ACTIVITY
+  // tx training episodes of a halted partition, whose core gate is shut between them
+  task automatic tx_pattern_episode(int link_cycles);
+    int taken;
+    @(negedge core_clk);
+    taken = phase_markers;
+    cfg_tx_train = 1'b1;
+    cycles(2 * link_cycles);
+    cfg_tx_train = 1'b0;
+    cycles(20);
+    if (phase_markers - taken < link_cycles / 4 - 1) begin
+      fail($sformatf("%0d tx markers in %0d link cycles of tx training", phase_markers - taken, link_cycles));
+    end
+  endtask
+
+  task automatic run_tx_marker_phase();
+    core_run = 1'b0;
+    tx_pattern_allowed = 1'b1;
+    phase_checking = 1'b1;
+    power_up();
+
+    phase = "halted, first episode";
+    cycles(603);
+    tx_pattern_episode(24);
+    phase = "halted, second episode";
+    cycles(417);
+    tx_pattern_episode(31);
+
+    phase = "core reset";
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cycles(20);
+    core_rst_n = 1'b1;
+    wait_link_up();
+    phase = "halted after a core reset";
+    cycles(511);
+    tx_pattern_episode(20);
+    phase = "halted, episode after a short idle";
+    cycles(213);
+    tx_pattern_episode(22);
+
+    phase = "running";
+    core_run = 1'b1;
+    cycles(301);
+    tx_pattern_episode(25);
+    if (phase_markers < 25) begin
+      fail($sformatf("%0d tx markers in five episodes", phase_markers));
+    end
+  endtask
+
+  // an rx reset at a random phase once 20 flits have passed, so both rx fifo pointers stand at 20
+  int split_variant = 0;
+  int splits = 0;
+
+  task automatic rx_reset_after_traffic(int variant, int set);
+    int delay_ps;
+    train(set);
+    traffic(20, 0);
+    phase = $sformatf("rx reset, split variant %0d", variant);
+    split_variant = variant;
+    delay_ps = $urandom_range(1, 999);
+    @(negedge core_clk);
+    #(delay_ps / 1000.0);
+    rx_rst_n = 1'b0;
+    cycles(20);
+    split_variant = 0;
+    @(negedge core_clk);
+    rx_rst_n = 1'b1;
+    cycles(40);
+    if (up_expected.size() != 0) begin
+      fail($sformatf("%0d flits lost at the rx reset", up_expected.size()));
+    end
+  endtask
+
+  task automatic run_rx_reset_split();
+    power_up();
+    for (int trial = 0; trial < 4; trial++) begin
+      rx_reset_after_traffic(1 + trial % 2, trial % 2);
+    end
+    train(0);
+    traffic(8, 4);
+`ifdef INTERNAL_NETS
+    $display("note: %0d of 4 rx resets reached the read side between core edges and were split", splits);
+`endif
+  endtask
+
+  // core and rx resets asserted and released at random phases, then a new training and traffic
+  task automatic run_reset_edges();
+    int delay_ps;
+    power_up();
+    train(0);
+    traffic(8, 4);
+    phase = "resets at random phases";
+    fpga_enabled = 1'b0;
+    for (int trial = 0; trial < 16; trial++) begin
+      delay_ps = $urandom_range(1, 2999);
+      #(delay_ps / 1000.0);
+      if (trial % 3 == 1) begin
+        core_rst_n = 1'b0;
+      end else begin
+        rx_rst_n = 1'b0;
+      end
+      delay_ps = $urandom_range(4000, 30000);
+      #(delay_ps / 1000.0);
+      core_rst_n = 1'b1;
+      rx_rst_n = 1'b1;
+      cycles(200);
+    end
+    wait_link_up();
+    train(1);
+    traffic(8, 4);
+  endtask
+
+`ifdef INTERNAL_NETS
+  // every synchronized reset copy changes only in the time step of a rising edge of its own clock
+  real core_root_edge = -1.0;
+  real rx_root_edge = -1.0;
+  int  copy_changes = 0;
+
+  always @(posedge dut.core_root) begin
+    core_root_edge = $realtime;
+  end
+
+  always @(posedge dut.rx_root) begin
+    rx_root_edge = $realtime;
+  end
+
+  function automatic void check_copy(string name, real clock_edge, logic value);
+    if (value === 1'bx || $realtime == 0.0) begin
+      return;
+    end
+    copy_changes++;
+    if ($realtime != clock_edge) begin
+      fail($sformatf("%s changed to %0d %0.3f ns after the last rising edge of its clock", name, value,
+                     $realtime - clock_edge));
+    end
+  endfunction
+
+  always @(dut.u_core_reset_sync.reset_n_sync) begin
+    check_copy("u_core_reset_sync.reset_n_sync", core_root_edge, dut.u_core_reset_sync.reset_n_sync);
+  end
+
+  always @(dut.u_rx_reset_core_sync.reset_n_sync) begin
+    check_copy("u_rx_reset_core_sync.reset_n_sync", core_root_edge, dut.u_rx_reset_core_sync.reset_n_sync);
+  end
+
+  always @(dut.u_rx_reset_sync.reset_n_sync) begin
+    check_copy("u_rx_reset_sync.reset_n_sync", rx_root_edge, dut.u_rx_reset_sync.reset_n_sync);
+  end
+
+  // A read-side reset copy that changes between core edges can reach the read pointer and the write pointer
+  // synchronizer on either side of an edge, which an rtl simulation never shows. The split is modelled by
+  // holding one group at its value for one more edge, and only where the copy changes between edges.
+  logic [4:0]  held_binary;
+  logic [4:0]  held_gray;
+  logic [15:0] held_select;
+  logic [4:0]  held_stage1;
+  logic [4:0]  held_stage2;
+
+  always @(negedge dut.read_reset_n) begin
+    if (split_variant != 0 && $realtime != core_root_edge) begin
+      splits++;
+      if (split_variant == 1) begin
+        held_binary = dut.u_rx_fifo.read_binary_q;
+        held_gray = dut.u_rx_fifo.read_gray_q;
+        held_select = dut.u_rx_fifo.read_select_q;
+        force dut.u_rx_fifo.read_binary_q = held_binary;
+        force dut.u_rx_fifo.read_gray_q = held_gray;
+        force dut.u_rx_fifo.read_select_q = held_select;
+        @(posedge dut.core_root);
+        @(negedge dut.core_root);
+        release dut.u_rx_fifo.read_binary_q;
+        release dut.u_rx_fifo.read_gray_q;
+        release dut.u_rx_fifo.read_select_q;
+      end else begin
+        held_stage1 = dut.u_rx_fifo.u_write_pointer_sync.stage1_q;
+        held_stage2 = dut.u_rx_fifo.u_write_pointer_sync.stage2_q;
+        force dut.u_rx_fifo.u_write_pointer_sync.stage1_q = held_stage1;
+        force dut.u_rx_fifo.u_write_pointer_sync.stage2_q = held_stage2;
+        @(posedge dut.core_root);
+        @(negedge dut.core_root);
+        release dut.u_rx_fifo.u_write_pointer_sync.stage1_q;
+        release dut.u_rx_fifo.u_write_pointer_sync.stage2_q;
+      end
+    end
+  end
+`endif
+
+`ifdef INTERNAL_NETS
   // gate activity, from the gated clock nets of the rtl. The nets are reached by name, which the flattened
-  // design of the mutant runs does not have, so only make check-gates defines GATE_ACTIVITY.
+  // design of the mutant runs does not have, so only make check-gates defines INTERNAL_NETS.
 
   bit       counting = 1'b0;
   int       search_edges = 0;
@@ -517,6 +741,14 @@ module link_port_gate_tb;
   always @(posedge dut.u_link_status.offset_clock) begin
     if (counting) begin
       offset_edges++;
+    end
+  end
+
+  int       core_gated_edges = 0;
+
+  always @(posedge dut.core_gated) begin
+    if (counting) begin
+      core_gated_edges++;
     end
   end
 
@@ -613,6 +845,20 @@ module link_port_gate_tb;
     open_window();
     traffic(21, 11);
     close_window(1'b0);
+
+    phase = "halted and idle";
+    core_run = 1'b0;
+    cycles(200);
+    core_gated_edges = 0;
+    counting = 1'b1;
+    cycles(300);
+    counting = 1'b0;
+    if (core_gated_edges != 0) begin
+      fail($sformatf("core gate took %0d edges in 300 core cycles halted and idle, expected 0", core_gated_edges));
+    end
+    core_run = 1'b1;
+    cycles(4);
+    traffic(8, 4);
   endtask
 `endif
 
@@ -632,7 +878,13 @@ module link_port_gate_tb;
       run_status_resets();
     end else if (run_name == "queues_full") begin
       run_queues_full();
-`ifdef GATE_ACTIVITY
+    end else if (run_name == "tx_marker_phase") begin
+      run_tx_marker_phase();
+    end else if (run_name == "rx_reset_split") begin
+      run_rx_reset_split();
+    end else if (run_name == "reset_edges") begin
+      run_reset_edges();
+`ifdef INTERNAL_NETS
     end else if (run_name == "gate_activity") begin
       run_gate_activity();
 `endif
