@@ -91,8 +91,9 @@ module release_buffer #(
   logic                        write_odd_older;
 
   // rule B
-  logic [NUM_DOMAINS-1:0]      block_domain_q;
-  logic                        block_parity_q;
+  logic [NUM_DOMAINS-1:0]      head_link_domain_q;
+  logic                        head_link_parity_q;
+  logic                        pick_linked;
 
   // pick and pop stages
   logic                        pick_valid;
@@ -107,12 +108,15 @@ module release_buffer #(
   logic [7:0]                  pop_head_q;
   logic [8:0]                  pop_stamp_q;
   logic                        pop_single_q;
+  logic                        pop_linked_q;
+  logic [16:0]                 pop_link_q;
   logic [LIST_BITS-1:0]        pop_list;
   logic [1:0]                  ram_write_enable;
   logic [1:0][63:0]            ram_write_mask;
   logic [1:0]                  ram_read_enable;
   logic [1:0][63:0]            ram_read_data;
   logic [63:0]                 read_word;
+  logic [16:0]                 read_link;
   logic [7:0]                  next_entry;
   logic [8:0]                  next_stamp;
   logic                        pop_load;
@@ -229,7 +233,7 @@ module release_buffer #(
   assign interlock_a = write_first_q && write_link_q && pop_valid_q && pop_single_q && (pop_list == write_list_q);
   assign write_head_load = write_first_q && (!write_link_q || interlock_a);
   assign write_link_append = write_first_q && write_link_q && !interlock_a;
-  assign write_second_next = write_first_q && write_two_q && !interlock_a;
+  assign write_second_next = write_first_q && write_two_q && !interlock_a && !pick_linked;
 
   // a pop completing now may make the link target the head for the second cycle
   assign second_into_head = write_into_head_q || (pop_load && (pop_list == write_list_q) && (next_entry == write_tail_q));
@@ -297,32 +301,32 @@ module release_buffer #(
     end
   end
 
-  // rule B for the next cycle
+  // rule B: the list whose head has a link write due
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      block_domain_q <= '0;
-      block_parity_q <= 1'b0;
+      head_link_domain_q <= '0;
+      head_link_parity_q <= 1'b0;
     end else begin
       for (int domain = 0; domain < NUM_DOMAINS; domain++) begin
         if (append_take) begin
-          block_domain_q[domain] <= allocate_into_head && (append_domain_q == domain[DOMAIN_BITS-1:0]);
+          head_link_domain_q[domain] <= allocate_into_head && (append_domain_q == domain[DOMAIN_BITS-1:0]);
         end else if (write_second_next) begin
-          block_domain_q[domain] <= second_into_head && (write_domain == domain[DOMAIN_BITS-1:0]);
+          head_link_domain_q[domain] <= second_into_head && (write_domain == domain[DOMAIN_BITS-1:0]);
         end else begin
-          block_domain_q[domain] <= 1'b0;
+          head_link_domain_q[domain] <= 1'b0;
         end
       end
       if (append_take) begin
-        block_parity_q <= append_stamp_q[0];
+        head_link_parity_q <= append_stamp_q[0];
       end else if (write_second_next) begin
-        block_parity_q <= write_parity;
+        head_link_parity_q <= write_parity;
       end
     end
   end
 
-  // SRAM pair; rule A cancels the link write of the first cycle
-  assign ram_write_enable[0] = ram_payload_q[0] || (ram_link_q[0] && !interlock_a);
-  assign ram_write_enable[1] = ram_payload_q[1] || (ram_link_q[1] && !interlock_a);
+  // SRAM pair; rule A, and rule B when that head is picked, cancel the link write
+  assign ram_write_enable[0] = ram_payload_q[0] || (ram_link_q[0] && !interlock_a && !pick_linked);
+  assign ram_write_enable[1] = ram_payload_q[1] || (ram_link_q[1] && !interlock_a && !pick_linked);
   assign ram_write_mask[0] = {{17{ram_link_q[0]}}, {47{ram_payload_q[0]}}};
   assign ram_write_mask[1] = {{17{ram_link_q[1]}}, {47{ram_payload_q[1]}}};
   assign ram_read_enable[0] = pick_valid && !pick_head[7];
@@ -361,42 +365,49 @@ module release_buffer #(
     .head             (list_head),
     .stamp            (list_stamp),
     .single           (list_single),
-    .block_domain     (block_domain_q),
-    .block_parity     (block_parity_q),
+    .link_domain      (head_link_domain_q),
+    .link_parity      (head_link_parity_q),
     .credit_available (credit_available_q),
     .pick_valid       (pick_valid),
     .pick_domain      (pick_domain),
     .pick_parity      (pick_parity),
     .pick_head        (pick_head),
     .pick_stamp       (pick_stamp),
-    .pick_single      (pick_single)
+    .pick_single      (pick_single),
+    .pick_linked      (pick_linked)
   );
 
-  // pop stage: the SRAM read completes at the next edge
+  // pop stage: the SRAM read completes at the next edge; under rule B the link
+  // fields come from the write register and the head is not the last entry
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       pop_valid_q <= 1'b0;
+      pop_linked_q <= 1'b0;
       pop_domain_q <= '0;
       pop_parity_q <= 1'b0;
       pop_head_q <= 8'd0;
       pop_stamp_q <= 9'd0;
       pop_single_q <= 1'b0;
+      pop_link_q <= 17'd0;
     end else begin
       pop_valid_q <= pick_valid;
+      pop_linked_q <= pick_linked;
       if (pick_valid) begin
         pop_domain_q <= pick_domain;
         pop_parity_q <= pick_parity;
         pop_head_q <= pick_head;
         pop_stamp_q <= pick_stamp;
-        pop_single_q <= pick_single;
+        pop_single_q <= pick_single && !pick_linked;
+        pop_link_q <= write_data_q[63:47];
       end
     end
   end
 
   assign pop_list = {pop_domain_q, pop_parity_q};
   assign read_word = pop_head_q[7] ? ram_read_data[1] : ram_read_data[0];
-  assign next_entry = read_word[54:47];
-  assign next_stamp = read_word[63:55];
+  assign read_link = pop_linked_q ? pop_link_q : read_word[63:47];
+  assign next_entry = read_link[7:0];
+  assign next_stamp = read_link[16:8];
 
   // a single-entry list empties unless rule A reloads it from the append
   assign pop_load = pop_valid_q && !pop_single_q;

@@ -10,22 +10,23 @@ module release_scheduler #(
   input  logic [LISTS-1:0][7:0]        head,
   input  logic [LISTS-1:0][8:0]        stamp,
   input  logic [LISTS-1:0]             single,
-  input  logic [NUM_DOMAINS-1:0]       block_domain,
-  input  logic                         block_parity,
+  input  logic [NUM_DOMAINS-1:0]       link_domain,
+  input  logic                         link_parity,
   input  logic                         credit_available,
   output logic                         pick_valid,
   output logic [DOMAIN_BITS-1:0]       pick_domain,
   output logic                         pick_parity,
   output logic [7:0]                   pick_head,
   output logic [8:0]                   pick_stamp,
-  output logic                         pick_single
+  output logic                         pick_single,
+  output logic                         pick_linked
 );
 
   logic                         recent_q;
   logic [NUM_DOMAINS-1:0]       any_q;
   logic [NUM_DOMAINS-1:0]       choose_odd_q;
   logic                         allowed;
-  logic [NUM_DOMAINS-1:0]       blocked;
+  logic [NUM_DOMAINS-1:0]       linked;
   logic [NUM_DOMAINS-1:0]       request;
   logic [NUM_DOMAINS-1:0]       grant;
   logic [NUM_DOMAINS-1:0][7:0]  domain_head;
@@ -46,10 +47,10 @@ module release_scheduler #(
     end
   end
 
-  // older head first between the parity lists; a blocked older head holds its domain
+  // older head first between the parity lists
   for (genvar domain = 0; domain < NUM_DOMAINS; domain++) begin : gen_domain
-    assign blocked[domain] = block_domain[domain] && (block_parity == choose_odd_q[domain]);
-    assign request[domain] = any_q[domain] && !blocked[domain];
+    assign linked[domain] = link_domain[domain] && (link_parity == choose_odd_q[domain]);
+    assign request[domain] = any_q[domain];
     assign domain_head[domain] = choose_odd_q[domain] ? head[2*domain+1] : head[2*domain];
     assign domain_stamp[domain] = choose_odd_q[domain] ? stamp[2*domain+1] : stamp[2*domain];
     assign domain_single[domain] = choose_odd_q[domain] ? single[2*domain+1] : single[2*domain];
@@ -85,6 +86,9 @@ module release_scheduler #(
 
   assign pick_parity = |(grant & choose_odd_q);
   assign pick_single = |(grant & domain_single);
+
+  // the picked head has a link write due
+  assign pick_linked = allowed && (|(grant & linked));
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
