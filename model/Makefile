@@ -21,8 +21,8 @@ VARIANTS := \
   release_no_rule_a \
   release_no_rule_b \
   release_no_rule_c \
-  release_rule_b_one_list \
-  release_rule_b_while_stalled
+  release_rule_b_link_from_read \
+  release_rule_b_last_entry
 
 link_core_reset_ends_training.model := link_protocol
 link_core_reset_ends_training.edit := s/CORE_RESET_ENDS_TRAINING: false;/CORE_RESET_ENDS_TRAINING: true;/
@@ -52,13 +52,13 @@ release_no_rule_c.model := release_pipeline
 release_no_rule_c.edit := s/RULE_C: true;/RULE_C: false;/
 release_no_rule_c.expect := flits of one source and domain leave out of order
 
-release_rule_b_one_list.model := release_pipeline
-release_rule_b_one_list.edit := s/RULE_B_SCOPE: B_OLDER;/RULE_B_SCOPE: B_LIST;/
-release_rule_b_one_list.expect := flits of one source and domain leave out of order
+release_rule_b_link_from_read.model := release_pipeline
+release_rule_b_link_from_read.edit := s/RULE_B_LINK_FROM_APPEND: true;/RULE_B_LINK_FROM_APPEND: false;/
+release_rule_b_link_from_read.expect := link read before it was written
 
-release_rule_b_while_stalled.model := release_pipeline
-release_rule_b_while_stalled.edit := s/RULE_B_WHILE_STALLED: false;/RULE_B_WHILE_STALLED: true;/
-release_rule_b_while_stalled.expect := invariant "buffer can always drain" failed
+release_rule_b_last_entry.model := release_pipeline
+release_rule_b_last_entry.edit := s/RULE_B_NOT_LAST: true;/RULE_B_NOT_LAST: false;/
+release_rule_b_last_entry.expect := entry leaked
 
 .PHONY: all clean
 .SECONDARY:

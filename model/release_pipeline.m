@@ -45,15 +45,10 @@ const
   RULE_A: true;
   RULE_B: true;
   RULE_C: true;
-  -- lists that rule B holds back: B_LIST only the list whose head gets the
-  -- link, as first written; B_DOMAIN both lists of its domain; B_OLDER its
-  -- domain when that list has the older head of the two
-  B_LIST: 0;
-  B_DOMAIN: 1;
-  B_OLDER: 2;
-  RULE_B_SCOPE: B_OLDER;
-  -- true: rule B also holds while the append waits for a free entry
-  RULE_B_WHILE_STALLED: false;
+  -- parts of rule B: the pop takes the link from the append register, and
+  -- does not empty the list
+  RULE_B_LINK_FROM_APPEND: true;
+  RULE_B_NOT_LAST: true;
 
 type
   domain_t: scalarset(DOMAINS);
@@ -111,11 +106,16 @@ var
   append_flit: flit_t;
   append_second: boolean;
   append_entry: entry_t;
+  -- rule B took the link of the second cycle
+  append_link_taken: boolean;
 
   -- pick of the previous cycle, read at the edge that began this one
   pop_valid: boolean;
   pop_domain: domain_t;
   pop_parity: parity_t;
+  -- rule B: the pop takes its link from the append register
+  pop_linked: boolean;
+  pop_link: entry_t;
 
 function age(s: stamp_t): stamp_t;
 begin
@@ -187,12 +187,12 @@ end;
 
 function writes_link(p: plan_t): boolean;
 begin
-  return p = ONE_CYCLE | p = LINK_SECOND;
+  return p = ONE_CYCLE | (p = LINK_SECOND & !append_link_taken);
 end;
 
 function link_pending(p: plan_t): boolean;
 begin
-  return p = ONE_CYCLE | p = PAYLOAD_FIRST | p = LINK_SECOND;
+  return p = ONE_CYCLE | p = PAYLOAD_FIRST | (p = LINK_SECOND & !append_link_taken);
 end;
 
 function append_register_frees(p: plan_t): boolean;
@@ -218,14 +218,13 @@ begin
   return true;
 end;
 
--- rule B: a link write into the head of list (x, p) is due at this edge or
--- the next
-function held_by_b(x: domain_t; p: parity_t): boolean;
+-- a link write into the head of list (x, p) is due at this edge or the next
+function head_linked(x: domain_t; p: parity_t): boolean;
 var plan: plan_t;
     l: list_state_t;
 begin
   plan := append_plan();
-  if !RULE_B | !(link_pending(plan) | (RULE_B_WHILE_STALLED & plan = STALL)) then
+  if !link_pending(plan) then
     return false;
   end;
   l := append_list();
@@ -240,8 +239,6 @@ begin
   return lists[x][p].occupied
     & in_window(lists[x][p].head_stamp)
     & !(pop_valid & pop_domain = x & pop_parity = p)
-    & !(RULE_B_SCOPE = B_LIST & held_by_b(x, p))
-    & !(RULE_B_SCOPE = B_DOMAIN & (held_by_b(x, 0) | held_by_b(x, 1)))
     & !(RULE_C & pop_valid & pop_domain = x);
 end;
 
@@ -257,11 +254,6 @@ begin
     p := 1;
   else
     p := 2;
-  end;
-  if RULE_B_SCOPE = B_OLDER & p != 2 then
-    if held_by_b(x, p) then
-      p := 2;
-    end;
   end;
   return p;
 end;
@@ -372,11 +364,17 @@ begin
           if e = lists[x][p].tail then
             walking := false;
           else
-            assert "link missing inside a list" !isundefined(ram[e.sram][e.address].next.sram);
-            n := ram[e.sram][e.address].next;
-            assert "list links to a free entry" !is_free(n);
-            assert "next stamp field differs from the flit"
-              ram[e.sram][e.address].next_high = ram[n.sram][n.address].payload.stamp / 2;
+            if pop_linked & pop_domain = x & pop_parity = p & steps = 0 then
+              -- rule B: the head's link is in the pop stage, not in its word
+              n := pop_link;
+              assert "list links to a free entry" !is_free(n);
+            else
+              assert "link missing inside a list" !isundefined(ram[e.sram][e.address].next.sram);
+              n := ram[e.sram][e.address].next;
+              assert "list links to a free entry" !is_free(n);
+              assert "next stamp field differs from the flit"
+                ram[e.sram][e.address].next_high = ram[n.sram][n.address].payload.stamp / 2;
+            end;
             assert "list out of stamp order"
               rank(ram[n.sram][n.address].payload.stamp) <= rank(ram[e.sram][e.address].payload.stamp);
             assert "list does not reach its tail" steps < ENTRIES - 1;
@@ -416,15 +414,19 @@ startstate begin
   undefine append_flit;
   append_second := false;
   undefine append_entry;
+  append_link_taken := false;
   pop_valid := false;
   undefine pop_domain;
   undefine pop_parity;
+  pop_linked := false;
+  undefine pop_link;
 end;
 
 -- one core cycle; fresh is the entry the append register writes, if any
 procedure clock_edge(var fresh: entry_t; pick_valid: boolean; var pick: domain_t);
 var plan: plan_t;
     link_target: entry_t;
+    linked: boolean;
     picked_parity: parity_t;
     picked_head: entry_t;
     popped: entry_t;
@@ -441,9 +443,9 @@ begin
   cover "append behind a pop in flight" plan = BEHIND_POP;
   cover "two-cycle append" plan = PAYLOAD_FIRST;
   cover "append waits for a free entry" plan = STALL;
-  cover "rule B holds an eligible list"
+  cover "eligible head with a link write due"
     exists x: domain_t do exists p: parity_t do
-      lists[x][p].occupied & in_window(lists[x][p].head_stamp) & held_by_b(x, p)
+      lists[x][p].occupied & in_window(lists[x][p].head_stamp) & head_linked(x, p)
     end end;
   cover "rule C holds an eligible list"
     pop_valid & exists p: parity_t do
@@ -455,13 +457,21 @@ begin
     fresh := append_entry;
   end;
 
-  -- rule D
+  -- rule B: a pick of a head with a link write due cancels that write
+  linked := false;
   if pick_valid then
     picked_parity := choose(pick);
     picked_head := lists[pick][picked_parity].head;
+    linked := RULE_B & head_linked(pick, picked_parity);
+  end;
+  cover "rule B cancels a link write" linked & writes_link(plan);
+  cover "rule B cancels a second-cycle link write" linked & plan = PAYLOAD_FIRST;
+
+  -- rule D
+  if pick_valid then
     assert "entry read at the edge it is written"
       !(writes_payload(plan) & picked_head = fresh)
-      & !(writes_link(plan) & picked_head = link_target);
+      & !(writes_link(plan) & !linked & picked_head = link_target);
   end;
 
   -- pick of two cycles ago completes
@@ -477,12 +487,16 @@ begin
 
     if plan = BEHIND_POP & append_flit.domain = x & append_flit.stamp % 2 = p then
       -- rule A
+      assert "rule A and rule B on one pop" !pop_linked;
       lists[x][p].head := fresh;
       lists[x][p].head_stamp := append_flit.stamp;
       lists[x][p].tail := fresh;
-    elsif popped = lists[x][p].tail then
+    elsif popped = lists[x][p].tail & !(pop_linked & RULE_B_NOT_LAST) then
       undefine lists[x][p];
       lists[x][p].occupied := false;
+    elsif pop_linked & RULE_B_LINK_FROM_APPEND then
+      lists[x][p].head := pop_link;
+      lists[x][p].head_stamp := ram[pop_link.sram][pop_link.address].payload.stamp;
     else
       assert "link read before it was written"
         !isundefined(ram[popped.sram][popped.address].next.sram);
@@ -516,7 +530,7 @@ begin
     ram[fresh.sram][fresh.address].free := false;
     ram[fresh.sram][fresh.address].payload := append_flit;
   end;
-  if writes_link(plan) then
+  if writes_link(plan) & !linked then
     ram[link_target.sram][link_target.address].next := fresh;
     ram[link_target.sram][link_target.address].next_high := append_flit.stamp / 2;
   end;
@@ -533,11 +547,13 @@ begin
   if plan = PAYLOAD_FIRST then
     append_second := true;
     append_entry := fresh;
+    append_link_taken := linked;
   elsif append_register_frees(plan) then
     append_valid := false;
     undefine append_flit;
     append_second := false;
     undefine append_entry;
+    append_link_taken := false;
   end;
 
   -- pick of this cycle, read at this edge
@@ -549,6 +565,13 @@ begin
     pop_valid := false;
     undefine pop_domain;
     undefine pop_parity;
+  end;
+  if linked then
+    pop_linked := true;
+    pop_link := fresh;
+  else
+    pop_linked := false;
+    undefine pop_link;
   end;
 
   check_state();
