@@ -324,10 +324,12 @@ Appends and pops meet on one list, and four interlocks resolve it.
        completing at edge ``k+2``) writes no link. When the pop completes, ``L``'s
        head loads from the append (entry and stamp) instead of the read word.
    * - B
-     - A list whose head is the target of a pending link write, in the same
-       cycle or in the second cycle of a two-cycle append, is not picked in that
-       cycle. When that list holds the older head of its domain, the other list
-       of the domain is not picked either.
+     - A list may be picked while a link write into its head is due, at the
+       edge of the read or, in the first cycle of a two-cycle append, at the
+       next edge. The pick cancels that link write. When the pop completes,
+       ``L``'s head loads the entry and stamp of the append, which the pop stage
+       took from the write register at the pick, instead of the read word, and
+       ``L`` does not empty.
    * - C
      - After a pick from domain ``x`` in cycle ``k``, neither list of ``x`` is
        picked in cycle ``k+1``.
@@ -341,9 +343,9 @@ head stamped ``s`` in cycle ``k`` would leave that list unpickable in cycle
 go first although the even list's new head is again stamped ``s``. The scheduler
 holds every domain in cycle ``k+1``, because a destination sends at most one
 flit per link cycle, so rule C holds without a term of its own. One domain still
-sustains one flit every two cycles. The second sentence of rule B has the same
-reason. If the blocked list holds the older head, picking the other list would
-release a younger stamp first.
+sustains one flit every two cycles. Rule B holds no list back, so a list picked
+at ``k`` is picked again at ``k+2`` also when its new head takes a link write at
+the edge of that read.
 
 The release-pipeline Murphi model runs this pipeline cycle by cycle with its
 tables and exactly these interlocks.
@@ -365,9 +367,11 @@ Per domain, two registers hold whether either head is eligible and which
 parity list goes first (the eligible one, or the older of two eligible heads).
 They are loaded from the values that the list registers and the older-head
 register take at the same edge, so the pick path starts at registers. A domain
-requests when one of its heads is eligible and rule B allows it. A round-robin
-arbiter over the domains picks one when the destination holds a TX queue
-credit, and its one-hot grant selects the head index for the SRAM read address.
+requests when one of its heads is eligible. A round-robin arbiter over the
+domains picks one when the destination holds a TX queue credit, and its one-hot
+grant selects the head index for the SRAM read address. A register names the
+list, if any, whose head has a link write due as rule B describes it, and when
+the grant selects that list the pick cancels the write and marks the pop.
 Credits are counted at the pick, so a pick in flight holds one.
 
 Phase counters and run control
@@ -1536,9 +1540,7 @@ tick period guarantees: a flit arrives with a stamp within one of ``V``, each
 source stamps a domain in order, every flit stamped ``s`` arrives before any
 stamped ``s+2``, and no stored flit leaves the window. It checks ownership of
 every entry, the data and stamp order of the lists, per-source order at the
-output, interlock D and that the buffer can always drain. It settled the second
-sentence of rule B. Holding back only the list that has the link write due lets
-the younger head of the domain leave first, and holding the domain while an
-append waits for a free entry stops the buffer from draining. The model applies
-rule B as the RTL does, holding a domain only while its older head has a link
-write due.
+output, interlock D and that the buffer can always drain. Its variants show that
+rule B needs both of its parts. A pop that takes its link from the read word
+reads a link that was never written, and a pop that empties its list leaks the
+appended entry.
