@@ -529,25 +529,17 @@ proc retap_lockups {target} {
   }
 }
 
-# The partitions' registers are aimed this many ps ahead of the top's mean in the shift mode, at SS on placement
-# parasitics, through a chain of delay buffers ahead of each partition's scan_clk pin (below). Placement parasitics
-# put the top's tree 24 ps (SS) and 30 ps (FF) later than extraction does, and the chains up to 12 ps earlier, so
-# aimed at the mean the partitions' registers came 44 ps after it at SS (run release-1.2b at commit 42d16e0).
-#
-# The chain's cell sets how the two corners split the window between the levels. A chain of BUFx4f in LVT, 15 to 21
-# buffers with a lead of 20 ps (release 1.3 and before), took about 1.8 times as long at SS as at FF, against about
-# 1.6 for the top's tree, whose trunk is SLVT, and 2.1 for the partition's own tree. The partitions' registers thus
-# came late at SS and early at FF: flat timing of run release-1.3 put the capture clock of u_port3's
-# dn_flit_q[31]_reg 141.9 ps after the launch clock of u_rb3/out_flit_q[31]_reg at SS and 41.2 ps after it at FF,
-# so the paths into the partitions had least hold at SS (-3.6 ps flat) and the paths out of them least at FF. On
-# that run's placement with the register branch's hold margin of commit a410eaa, the ECO's chain steps for the TX
-# outputs at FF then left the paths into u_port2 at -0.5 ps at SS through the views (-21.6 ps flat). A stage of
-# BUFx12f in SLVT takes 1.68 times as long at SS as at FF, against 1.96 for BUFx4f in LVT and 2.18 in RVT (chains
-# of six into 3 fF, from the kit's Liberty). Such a chain with a lead of 60 ps comes to about the same FF position
-# on placement parasitics (5 ps later on average) and 45 ps earlier at SS; routed on the same placement it gave
-# +41.5 ps flat into the partitions at SS, and at FF 15 to 28 ps of hold on the TX outputs and the paths out
-# against 12 to 42 ps into them through the views (+2.0 ps flat), so the ECO stepped no chain.
-set shift_partition_lead 60.0
+# Each partition's registers are aimed this many ps ahead of the top's mean in the shift mode, at SS on placement
+# parasitics, through a chain of delay buffers ahead of its scan_clk pin (below). The partition's own shift stage
+# brings its core and rx registers to one mean, which its final stage writes to clock_latency.txt. Placement
+# parasitics put the top's tree 24 ps (SS) and 30 ps (FF) later than extraction does, and the chains up to 12 ps
+# earlier. A BUFx12f stage in SLVT takes 1.68 times as long at SS as at FF, close to the top's tree (1.6), so the
+# window between the levels moves little from one corner to the other; BUFx4f in LVT (1.96) left the paths into
+# the partitions short of hold at SS. The lead leans early, because the ECO can step a chain slower but not
+# faster. The value is an estimate: run release-1.3c kept 12 ps of hold at FF through the views into the rx
+# registers and 15 ps out of the core registers, and moved to one mean for both with this partition's shift-mode
+# offsets that hold comes to about 25 ps on each side at a lead of 15 ps.
+set shift_partition_lead 15.0
 set shift_chain_buffer BUFx12f_ASAP7_75t_SL
 set shift_chain_step_ps 15.0
 

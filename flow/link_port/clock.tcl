@@ -284,3 +284,43 @@ proc lane_data_delay {pin flops} {
   }
   return $delay
 }
+
+# In the shift mode scan_clk reaches the core registers through the core mux and the rx registers through the rx
+# mux, whose tree is the longer: 200.4 against 268.7 ps at SS in the first build of release 1.5. The paths out of
+# the core registers and those into the lane capture registers would then want the partition's scan_clk pin at
+# two times 68 ps apart, and the level above gives it one. Delay buffers ahead of the core mux's scan input bring
+# the core registers to the rx registers' mean, in the shift mode only.
+set shift_core_tolerance 6.0
+
+proc clock_balance_shift {} {
+  source $::flow_dir/lib/scan.tcl
+  set block [ord::get_db_block]
+  set groups [dict create u_core_clk_mux/u_mux {} u_rx_clk_mux/u_mux {}]
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {![[$inst getMaster] isSequential] || $clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [lindex [scan_clock_root $clock] 0]
+    if {[dict exists $groups $root]} {
+      dict lappend groups $root $inst
+    }
+  }
+  set core [dict get $groups u_core_clk_mux/u_mux]
+  set rx [dict get $groups u_rx_clk_mux/u_mux]
+  set target [mean_clock_latency $rx]
+  set scan_net [[$block findBTerm scan_clk] getNet]
+  set loads {}
+  foreach iterm [$scan_net getITerms] {
+    if {[[$iterm getInst] getName] eq "u_core_clk_mux/u_mux"} {
+      lappend loads u_core_clk_mux/u_mux/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "clock: scan_clk reaches the core mux through [llength $loads] pins"
+  }
+  set latency [delay_loads $loads [list mean_clock_latency $core] $target $::clock_delay_buffer core_scan_delay \
+    $::shift_core_tolerance]
+  puts [format "clock: shift mode, %d core registers at %.1f ps, %d rx registers at %.1f ps" [llength $core] $latency \
+    [llength $rx] $target]
+}
