@@ -710,8 +710,10 @@ cycles. All three resets are asserted together at power-up.
        after the reset waits until the core side has finished any handshake that
        the reset cut short.
 
-While ``hresetn`` is asserted and no transfer starts, ``hreadyout`` is 1 and
-``hresp`` is 0. The slave leaves reset through its two-flop reset synchronizer
+From the third rising edge of ``hclk`` after ``hresetn`` falls, or the fourth if
+it falls within the setup time of the first, while it stays asserted and no
+transfer starts, ``hreadyout`` is 1 and ``hresp`` is 0. The slave leaves reset
+through its two-flop reset synchronizer
 at the second rising edge of ``hclk`` after ``hresetn`` rises, and the reset
 ends there. A transfer whose address phase is sampled at that edge or earlier
 gets the ERROR response and has no effect. The first transfer taken is one whose
@@ -743,8 +745,10 @@ Requests that meet
        fills and its FPGA runs out of credits. No flit is lost.
    * - A source's flit waits for its destination while the source's next
        flit is for another destination
-     - The next flit waits behind it, because the top takes each source's
-       flits in their order of arrival. Other sources are not held.
+     - A flit that waits in its destination's append register holds no
+       source. A flit that waits for that register holds its source's later
+       flits, because the top takes each source's flits in their order of
+       arrival. Other sources are not held.
    * - Release buffer of a destination full
      - Appends to that destination wait until an entry is freed. The sources
        wait as above.
@@ -796,8 +800,9 @@ Requests that meet
      - Both are sent, in their own UIs of the frame lane.
    * - RX training entered while flits arrive
      - Flits already in the RX FIFO are delivered and credited. Flits written
-       after the port has seen ``cfg_rx_train`` rise are dropped without a flag
-       and without a credit. The FPGA's credit count is then wrong, so the link
+       after the port has seen ``cfg_rx_train`` rise are dropped without a
+       credit. They can set only ``st_rx_error[0]``, by the rule for
+       inconsistent periods. The FPGA's credit count is then wrong, so the link
        is restarted with an RX reset.
    * - TX training entered while flits are queued
      - The current flit completes. Queued flits and owed credits wait until
