@@ -786,13 +786,20 @@ Requests that meet
        ``hclk`` edge after ``hresetn`` rises
      - ERROR response, no effect.
    * - Core reset during an AHB transfer in wait states
-     - The transfer ends with ERROR.
+     - The transfer ends with ERROR, or with OKAY if the reset comes in its
+       last wait state. Such a write has taken effect, and such a read may
+       return its value with any bits cleared.
    * - AHB transfer in the first ``hclk`` cycles after ``core_rst_n`` rises
      - ERROR until the AHB side's copy of the core reset is released, OKAY
        after it.
    * - ``FLIT_ERROR`` bit set by a dropped flit and cleared by a write in one
        core cycle
      - The bit stays set.
+   * - Core reset during the ``LINK_CTRL`` write that clears ``cfg_rx_train``
+       of a locked port
+     - Whatever the write's response, the port may be left disabled, and it is
+       then trained again. A core reset after the write's last wait state
+       leaves the port enabled.
    * - Core reset while ``cfg_rx_train`` is 1
      - Training ends, the port stays disabled and the link must be trained
        again. The pattern that the FPGA may still send is never taken as flits.
