@@ -412,9 +412,8 @@ Run control
 
 ``run_tick`` and ``run_halt`` come from the run controller on ``core_clk`` and
 arrive at most 450 ps after the mean ``core_clk`` edge at the block's
-registers. ``run_tick`` is a pulse of one core cycle and ``run_halt`` a level.
-The run controller must meet the tick spacing rule of the interface
-specification.
+registers. Their meaning and the tick spacing rule that the run controller
+must meet are given in the interface specification.
 
 Power
 -----
@@ -740,8 +739,9 @@ interface specification gives, which are binding. In summary:
        whole from release 1.1 on.
    * - training
      - After an RX reset the FPGA sends the training pattern until software
-       has seen ``st_rx_locked``, then idle lanes, and sends flits only after
-       software has cleared ``cfg_rx_train``. Its receive side trains on the
+       has seen ``st_rx_locked``, then idle lanes, and raises link active only
+       after the ``LINK_CTRL`` write that clears ``cfg_rx_train`` has
+       completed. Its receive side trains on the
        bridge's TX pattern while ``cfg_tx_train`` is 1.
    * - ``rx_clk<p>``
      - runs whenever ``rx_rst_n<p>`` is released, and for at least 8 of its

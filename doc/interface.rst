@@ -78,7 +78,8 @@ Link ``p`` (0 to 3) has its own set of link pins, named with the suffix ``p``.
    * - ``run_tick``
      - in
      - core
-     - Virtual-cycle tick, a pulse of one core cycle.
+     - Virtual-cycle tick. Every cycle in which ``run_tick`` is 1 is one tick,
+       so ticks may come in consecutive cycles.
    * - ``run_halt``
      - in
      - core
@@ -861,8 +862,12 @@ drives ``run_tick`` and ``run_halt`` follow these rules.
 * After an RX reset the FPGA sends the training pattern until software has seen
   ``st_rx_locked``, then sends idle lanes. Software clears ``cfg_rx_train`` only
   after the last marker has passed, at least 8 link cycles after the pattern
-  stops, so that no marker is taken as a flit. The FPGA sends flits only after
-  software has cleared ``cfg_rx_train``.
+  stops, so that no marker is taken as a flit. The FPGA may raise link active
+  as soon as the ``LINK_CTRL`` write that clears ``cfg_rx_train`` has
+  completed.
+* To retrain a running link without an RX reset, software sets
+  ``cfg_rx_train`` while the FPGA sends idle lanes, and the FPGA starts the
+  pattern once that write has completed.
 * The FPGA's receive side trains on the bridge's TX pattern while software holds
   ``cfg_tx_train`` at 1.
 * ``rx_clk<p>`` runs whenever ``rx_rst_n<p>`` is released and for at least 8 of its
@@ -875,5 +880,7 @@ drives ``run_tick`` and ``run_halt`` follow these rules.
   eligible at one virtual edge has left before the next. The bridge takes at most
   18 core cycles from the RX pins (last UI of the latest lane) to the release
   buffer write when sources do not contend for a destination.
+* The FPGAs and the run controller keep at most 256 flits for one destination
+  waiting for release.
 * For one destination and domain, every flit stamped ``s`` reaches the bridge before
   any flit stamped ``s + 2`` from any source.
