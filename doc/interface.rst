@@ -459,7 +459,10 @@ capture pipeline before it. The FPGA holds the full 16 credits when its link
 reset ends, spends one per flit sent and gets one back with each credit bit on
 the TX frame lane. The bridge owes one credit for every flit read out of the RX
 FIFO and sends owed credits at one per link cycle, independent of TX flits. The
-owed count never exceeds the FIFO depth.
+owed count never exceeds the FIFO depth. The credit bit for a flit reaches the
+TX pins at most 16 ns (8 link cycles) after the flit's last UI at the RX pins,
+so a port takes one flit per link cycle if the FPGA sends the flit that spends
+a credit with its last UI at the RX pins within 16 ns of that credit bit.
 
 A flit that meets a full RX FIFO is dropped and sets ``st_rx_error[1]``. The flits
 already in the FIFO are kept. This can only happen when the FPGA violates the

@@ -149,12 +149,15 @@ zero.
 
 The FIFO depth follows from the credit loop. One FPGA sends one flit per link
 cycle, so it runs at full rate only if a credit comes back before it has spent
-16. From the sampling of a flit's last UI the bridge needs 5 ns to write it into
-the FIFO, 3 ns through the pointer synchronizer, 1 ns to read it, and 3 to 4 ns
-to load the credit into the gearbox and launch it, 12 to 13 ns or about 6 link
-cycles. The flit itself takes one link cycle plus up to 2 UI of lane skew on
-the wires. That leaves about 8 link cycles (16 ns) for the FPGA to capture the
-credit and send again.
+16. From the sampling of a flit's last UI the bridge needs 5 to 7 ns to write it
+into the FIFO (7 ns when the latest lane has offset 0, because the deskew
+window ends 2 UI later), up to 3 ns through the pointer synchronizer and the
+read, and 4.5 to 5.5 ns to count the credit, load it at the next link-cycle
+boundary and launch it in the falling-edge UI. That is at most 15.5 ns (7.75
+link cycles) of register stages and clock phases, and with the ``rx_clk``
+insertion and the TX launch delay about 16 ns at the pins. The 16 credits
+cover 32 ns, so 16 ns (8 link cycles) are left for the FPGA, from the credit
+bit to the last UI of the flit that spends it.
 
 TX queue, gearbox and launch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
