@@ -78,7 +78,8 @@ Link ``p`` (0 to 3) has its own set of link pins, named with the suffix ``p``.
    * - ``run_tick``
      - in
      - core
-     - Virtual-cycle tick, a pulse of one core cycle.
+     - Virtual-cycle tick. Every cycle in which ``run_tick`` is 1 is one tick,
+       so ticks may come in consecutive cycles.
    * - ``run_halt``
      - in
      - core
@@ -458,7 +459,10 @@ capture pipeline before it. The FPGA holds the full 16 credits when its link
 reset ends, spends one per flit sent and gets one back with each credit bit on
 the TX frame lane. The bridge owes one credit for every flit read out of the RX
 FIFO and sends owed credits at one per link cycle, independent of TX flits. The
-owed count never exceeds the FIFO depth.
+owed count never exceeds the FIFO depth. The credit bit for a flit reaches the
+TX pins at most 16 ns (8 link cycles) after the flit's last UI at the RX pins,
+so a port takes one flit per link cycle if the FPGA sends the flit that spends
+a credit with its last UI at the RX pins within 16 ns of that credit bit.
 
 A flit that meets a full RX FIFO is dropped and sets ``st_rx_error[1]``. The flits
 already in the FIFO are kept. This can only happen when the FPGA violates the
@@ -713,8 +717,10 @@ cycles. All three resets are asserted together at power-up.
        after the reset waits until the core side has finished any handshake that
        the reset cut short.
 
-While ``hresetn`` is asserted and no transfer starts, ``hreadyout`` is 1 and
-``hresp`` is 0. The slave leaves reset through its two-flop reset synchronizer
+From the third rising edge of ``hclk`` after ``hresetn`` falls, or the fourth if
+it falls within the setup time of the first, while it stays asserted and no
+transfer starts, ``hreadyout`` is 1 and ``hresp`` is 0. The slave leaves reset
+through its two-flop reset synchronizer
 at the second rising edge of ``hclk`` after ``hresetn`` rises, and the reset
 ends there. A transfer whose address phase is sampled at that edge or earlier
 gets the ERROR response and has no effect. The first transfer taken is one whose
@@ -746,8 +752,10 @@ Requests that meet
        fills and its FPGA runs out of credits. No flit is lost.
    * - A source's flit waits for its destination while the source's next
        flit is for another destination
-     - The next flit waits behind it, because the top takes each source's
-       flits in their order of arrival. Other sources are not held.
+     - A flit that waits in its destination's append register holds no
+       source. A flit that waits for that register holds its source's later
+       flits, because the top takes each source's flits in their order of
+       arrival. Other sources are not held.
    * - Release buffer of a destination full
      - Appends to that destination wait until an entry is freed. The sources
        wait as above.
@@ -785,13 +793,20 @@ Requests that meet
        ``hclk`` edge after ``hresetn`` rises
      - ERROR response, no effect.
    * - Core reset during an AHB transfer in wait states
-     - The transfer ends with ERROR.
+     - The transfer ends with ERROR, or with OKAY if the reset comes in its
+       last wait state. Such a write has taken effect, and such a read may
+       return its value with any bits cleared.
    * - AHB transfer in the first ``hclk`` cycles after ``core_rst_n`` rises
      - ERROR until the AHB side's copy of the core reset is released, OKAY
        after it.
    * - ``FLIT_ERROR`` bit set by a dropped flit and cleared by a write in one
        core cycle
      - The bit stays set.
+   * - Core reset during the ``LINK_CTRL`` write that clears ``cfg_rx_train``
+       of a locked port
+     - Whatever the write's response, the port may be left disabled, and it is
+       then trained again. A core reset after the write's last wait state
+       leaves the port enabled.
    * - Core reset while ``cfg_rx_train`` is 1
      - Training ends, the port stays disabled and the link must be trained
        again. The pattern that the FPGA may still send is never taken as flits.
@@ -799,8 +814,9 @@ Requests that meet
      - Both are sent, in their own UIs of the frame lane.
    * - RX training entered while flits arrive
      - Flits already in the RX FIFO are delivered and credited. Flits written
-       after the port has seen ``cfg_rx_train`` rise are dropped without a flag
-       and without a credit. The FPGA's credit count is then wrong, so the link
+       after the port has seen ``cfg_rx_train`` rise are dropped without a
+       credit. They can set only ``st_rx_error[0]``, by the rule for
+       inconsistent periods. The FPGA's credit count is then wrong, so the link
        is restarted with an RX reset.
    * - TX training entered while flits are queued
      - The current flit completes. Queued flits and owed credits wait until
@@ -851,8 +867,12 @@ drives ``run_tick`` and ``run_halt`` follow these rules.
 * After an RX reset the FPGA sends the training pattern until software has seen
   ``st_rx_locked``, then sends idle lanes. Software clears ``cfg_rx_train`` only
   after the last marker has passed, at least 8 link cycles after the pattern
-  stops, so that no marker is taken as a flit. The FPGA sends flits only after
-  software has cleared ``cfg_rx_train``.
+  stops, so that no marker is taken as a flit. The FPGA may raise link active
+  as soon as the ``LINK_CTRL`` write that clears ``cfg_rx_train`` has
+  completed.
+* To retrain a running link without an RX reset, software sets
+  ``cfg_rx_train`` while the FPGA sends idle lanes, and the FPGA starts the
+  pattern once that write has completed.
 * The FPGA's receive side trains on the bridge's TX pattern while software holds
   ``cfg_tx_train`` at 1.
 * ``rx_clk<p>`` runs whenever ``rx_rst_n<p>`` is released and for at least 8 of its
@@ -865,5 +885,7 @@ drives ``run_tick`` and ``run_halt`` follow these rules.
   eligible at one virtual edge has left before the next. The bridge takes at most
   18 core cycles from the RX pins (last UI of the latest lane) to the release
   buffer write when sources do not contend for a destination.
+* The FPGAs and the run controller keep at most 256 flits for one destination
+  waiting for release.
 * For one destination and domain, every flit stamped ``s`` reaches the bridge before
   any flit stamped ``s + 2`` from any source.
