@@ -660,7 +660,9 @@ written value.
 A transfer gets the two-cycle ERROR response (``hresp`` 1 with ``hreadyout`` 0,
 then ``hresp`` 1 with ``hreadyout`` 1) and has no effect in the cases below. A
 bad ``RATIO`` value is found in the data phase, so that ERROR follows one wait
-state. All other errors start in the cycle after the address phase.
+state, and so may the ERROR of a transfer whose address phase is sampled at the
+first ``hclk`` edge after ``core_rst_n`` falls. All other errors start in the
+cycle after the address phase.
 
 * the AHB slave is in reset,
 * the core domain is in reset,
@@ -673,9 +675,9 @@ Resets
 ------
 
 A reset input may be asserted at any time. Each domain that it resets takes the
-assertion at one edge of its clock, the first or second edge after the input
-falls, and the release two edges after the input rises, through a two-flop
-synchronizer. Only the TX lanes and ``tx_clk`` take a core reset at once, as
+assertion at one edge of its clock, the second or third edge after the input
+falls (the top's gated registers one edge later), and the release two edges
+after the input rises, through a two-flop synchronizer. Only the TX lanes and ``tx_clk`` take a core reset at once, as
 described under requests that meet. A reset input must stay asserted for
 at least 8 cycles of its domain's clock, and that clock must run during those
 cycles. All three resets are asserted together at power-up.

@@ -552,17 +552,22 @@ edges, and each link cycle still reaches the pins whole or not at all.
 
 A reset must stay asserted for at least 8 cycles of its domain's clock. The
 copy falls one edge after the input and rises 2 edges after it, and the gate,
-which has the copy as an enable term, passes the clock from the next edge, so
-the gated registers see at least 8 reset edges.
+which has the copy as an enable term, passes the clock from the next edge (from
+the edge after that at the top, whose gate enable is a register), so the gated
+registers see at least 7 reset edges, of which each needs one.
 
 A core reset is also a link reset, as the link restart hold describes. An RX
 reset's copy in the core domain clears the owed credits, the FIFO read pointer
 and the write pointer's synchronizer in the same cycle, so no credit for a
 discarded flit is ever sent. The FIFO's read side takes the RX reset by the third
-core edge after ``rx_rst_n`` falls. The write side takes it two ``rx_clk`` periods
+core edge after ``rx_rst_n`` falls. The write side takes it one ``rx_clk`` period
 after its own copy falls, and its reset pointer then needs the two synchronizer
 stages and a core edge to act on the empty test, so the read side never compares
-a reset write pointer with an old read pointer.
+a reset write pointer with an old read pointer. After a core reset the read side
+stays in reset until the restart hold releases the write side
+(``fifo_read_reset_n``), because the write side's reset reaches it only through
+the hold's synchronizer into ``rx_clk`` and the pointer's synchronizer back, which
+a reset of 8 cycles can outlast.
 
 The AHB slave's own reset ends at the second rising edge of ``hclk`` after
 ``hresetn`` rises, when ``u_ahb_reset_sync`` releases it. The slave can't see

@@ -37,6 +37,7 @@ module link_port (
   logic        launch_core_reset_n;
   logic        rx_reset_core_n;
   logic        read_reset_n;
+  logic        fifo_read_reset_n;
   logic        rx_reset_n;
   logic        write_reset_n;
 
@@ -143,6 +144,10 @@ module link_port (
 
   assign read_reset_n = core_reset_n && rx_reset_core_n;
 
+  // After a core reset the FIFO's read side stays in reset until the link restart hold releases the write side:
+  // the write pointer's own reset reaches the read side through two crossings, which a short core reset can outlast.
+  assign fifo_read_reset_n = read_reset_n && link_receive;
+
   // core-side control and gate enable
   core_control u_core_control (
     .clock          (core_root),
@@ -242,7 +247,7 @@ module link_port (
     .full            (fifo_full),
     .read_clock      (core_gated),
     .read_sync_clock (core_root),
-    .read_reset_n    (read_reset_n),
+    .read_reset_n    (fifo_read_reset_n),
     .read_enable     (fifo_read),
     .read_data       (fifo_data),
     .not_empty       (fifo_not_empty),

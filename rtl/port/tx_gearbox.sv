@@ -66,11 +66,19 @@ module tx_gearbox (
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      training_q <= 1'b0;
       flit_valid_q <= 1'b0;
     end else if (load) begin
-      training_q <= tx_train;
       flit_valid_q <= pop;
+    end
+  end
+
+  // training follows the control while the link is stopped too, so that a training link's first link cycle after
+  // the restart carries a marker
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      training_q <= 1'b0;
+    end else if (load || !link_run) begin
+      training_q <= tx_train;
     end
   end
 
