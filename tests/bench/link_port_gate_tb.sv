@@ -239,6 +239,7 @@ module link_port_gate_tb;
   logic [32:0] tx_rise_lanes = '0;
   bit          phase_checking = 1'b0;
   int          phase_markers = 0;
+  bit          restart_marker_due = 1'b0;
 
   always @(posedge tx_clk) begin
     if ($realtime - tx_last_rise > 5.0) begin
@@ -251,6 +252,13 @@ module link_port_gate_tb;
   end
 
   always @(negedge tx_clk) begin
+    if (restart_marker_due && tx_link_cycle == 0) begin
+      restart_marker_due = 1'b0;
+      if (tx_rise_lanes !== '1 || {tx_frame, tx_data} !== '0) begin
+        fail($sformatf("link cycle 0 after the tx_clk restart is %09h_%09h, not a marker, with cfg_tx_train set",
+                       tx_rise_lanes, {tx_frame, tx_data}));
+      end
+    end
     if (phase_checking && tx_rise_lanes === '1 && {tx_frame, tx_data} === '0) begin
       phase_markers++;
       if (tx_link_cycle % 4 != 0) begin
@@ -574,6 +582,22 @@ module link_port_gate_tb;
     phase = "halted, episode after a short idle";
     cycles(213);
     tx_pattern_episode(22);
+
+    phase = "tx training set in the restart hold";
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cycles(8);
+    core_rst_n = 1'b1;
+    cycles(60);
+    cfg_tx_train = 1'b1;
+    restart_marker_due = 1'b1;
+    wait_link_up();
+    cycles(48);
+    cfg_tx_train = 1'b0;
+    cycles(20);
+    if (restart_marker_due) begin
+      fail("no link cycle after the tx_clk restart");
+    end
 
     phase = "running";
     core_run = 1'b1;
