@@ -346,7 +346,7 @@ model:
 # are kept apart: edges of the partition's gated clocks and the split of an rx reset in Icarus, and the reset copies
 # of both levels against their clock edges (the top in Verilator)
 GATES_DIR ?= build/gates
-PORT_INTERNAL_RUNS := gate_activity tx_marker_phase reset_edges rx_reset_split
+PORT_INTERNAL_RUNS := gate_activity tx_marker_phase reset_edges rx_reset_split core_reset_crossings
 BRIDGE_INTERNAL_RUNS := reset_edges
 BRIDGE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/link_bridge.json'))['files']))")
 .PHONY: check-gates

@@ -272,6 +272,7 @@ module link_port_gate_tb;
 
   int queue_credits = QUEUE_CREDITS;
   int tx_pushed = 0;
+  int unsent_flits = 0;
 
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
@@ -284,6 +285,7 @@ module link_port_gate_tb;
     end
     if (checking && up_valid === 1'b1 && up_ready) begin
       if (up_expected.size() == 0) begin
+        unsent_flits++;
         fail($sformatf("up flit %016h not sent by the fpga%s", up_flit, repeat_note(up_flit)));
       end else begin
         if (up_flit !== up_expected[0]) begin
@@ -644,6 +646,131 @@ module link_port_gate_tb;
 `endif
   endtask
 
+`ifdef INTERNAL_NETS
+  // A core reset of 8 cycles whose crossings take their bounds, which an rtl simulation never shows. core_rst_n
+  // falls 60 ps before a core edge, within the clear-to-output and setup time of u_core_reset_sync's second stage,
+  // which takes it one edge later. The link_receive_q fall reaches u_link_receive_sync, and the reset write pointer
+  // reaches u_write_pointer_sync, 1 ns after the launching edge, and an rx_clk edge comes 20 ps before the first
+  // of these arrivals, so the reset pointer reaches the read side as late as the bounds allow.
+  bit         crossing_delays = 1'b0;
+  real        receive_change = -100.0;
+  logic       receive_last = 1'b0;
+  logic       receive_old;
+  logic       receive_late;
+  real        pointer_change = -100.0;
+  logic [4:0] pointer_last = '0;
+  logic [4:0] pointer_old;
+  logic [4:0] pointer_late;
+  int         receive_holds = 0;
+  int         pointer_holds = 0;
+  real        crossing_ns = 1.0;
+  real        setup_ns = 0.05;
+
+  always @(dut.u_core_control.link_receive_q) begin
+    receive_old = receive_last;
+    receive_last = dut.u_core_control.link_receive_q;
+    receive_change = $realtime;
+  end
+
+  always @(dut.u_rx_fifo.write_gray_q) begin
+    pointer_old = pointer_last;
+    pointer_last = dut.u_rx_fifo.write_gray_q;
+    pointer_change = $realtime;
+  end
+
+  // a first stage whose edge comes before the new value, or within its setup time after it, takes the old one
+  always @(posedge dut.rx_root) begin
+    if (crossing_delays && $realtime > receive_change && $realtime <= receive_change + crossing_ns + setup_ns) begin
+      receive_holds++;
+      receive_late = dut.u_rx_control.u_link_receive_sync.reset_n ? receive_old : 1'b0;
+      #0.001;
+      force dut.u_rx_control.u_link_receive_sync.stage1_q = receive_late;
+      @(negedge dut.rx_root);
+      release dut.u_rx_control.u_link_receive_sync.stage1_q;
+    end
+  end
+
+  always @(posedge dut.core_root) begin
+    if (crossing_delays && $realtime > pointer_change && $realtime <= pointer_change + crossing_ns + setup_ns) begin
+      pointer_holds++;
+      pointer_late = dut.u_rx_fifo.u_write_pointer_sync.reset_n ? pointer_old : 5'd0;
+      #0.001;
+      force dut.u_rx_fifo.u_write_pointer_sync.stage1_q = pointer_late;
+      @(negedge dut.core_root);
+      release dut.u_rx_fifo.u_write_pointer_sync.stage1_q;
+    end
+  end
+
+  real core_rise = 0.0;
+  real rx_rise = 0.0;
+  real rx_rise_before = 0.0;
+
+  always @(posedge core_clk) begin
+    core_rise = $realtime;
+  end
+
+  always @(posedge rx_clk) begin
+    rx_rise_before = rx_rise;
+    rx_rise = $realtime;
+  end
+
+  // an rx_clk edge that precedes a core edge by about 20 ps sets the time of the reset; rx_clk drifts by 4 ps a cycle
+  task automatic core_reset_at_bounds();
+    longint core_ps;
+    longint core_period_ps;
+    longint rx_ps;
+    longint rx_period_ps;
+    longint edge_ps;
+    longint fall_ps;
+    @(posedge rx_clk);
+    @(posedge rx_clk);
+    rx_period_ps = longint'($realtime * 1000.0) - longint'(rx_rise_before * 1000.0);
+    rx_ps = longint'($realtime * 1000.0) + 8 * rx_period_ps;
+    core_ps = longint'(core_rise * 1000.0);
+    core_period_ps = longint'(core_period * 1000.0);
+    edge_ps = core_ps + ((rx_ps - core_ps) / core_period_ps + 1) * core_period_ps;
+    while (edge_ps - rx_ps < 17 || edge_ps - rx_ps > 23) begin
+      rx_ps += rx_period_ps;
+      edge_ps = core_ps + ((rx_ps - core_ps) / core_period_ps + 1) * core_period_ps;
+    end
+    fall_ps = edge_ps - 3 * core_period_ps - 60;
+    #((fall_ps - longint'($realtime * 1000.0)) / 1000.0);
+    crossing_delays = 1'b1;
+    receive_holds = 0;
+    pointer_holds = 0;
+    core_rst_n = 1'b0;
+    force dut.u_core_reset_sync.stage2_q = 1'b1;
+    @(posedge dut.core_root);
+    @(negedge dut.core_root);
+    release dut.u_core_reset_sync.stage2_q;
+    #(8.0 * core_period - core_period / 2.0 - 0.06);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic run_core_reset_crossings();
+    power_up();
+    train(0);
+    traffic(6, 4);
+    phase = "core reset at the crossing bounds, fifo pointers at 6";
+    unsent_flits = 0;
+    core_reset_at_bounds();
+    wait_link_up();
+    cycles(20);
+    crossing_delays = 1'b0;
+    if (receive_holds == 0 || pointer_holds == 0) begin
+      fail($sformatf("crossing model held the receive level at %0d and the write pointer at %0d edges",
+                     receive_holds, pointer_holds));
+    end
+    if (unsent_flits != 0) begin
+      fail($sformatf("%0d flits delivered after the core reset that the fpga did not send after it", unsent_flits));
+    end
+    $display("note: the crossing model held u_link_receive_sync at %0d rx edges and u_write_pointer_sync at %0d %s",
+             receive_holds, pointer_holds, "core edges");
+    phase = "traffic after the core reset";
+    traffic(8, 4);
+  endtask
+`endif
+
   // core and rx resets asserted and released at random phases, then a new training and traffic
   task automatic run_reset_edges();
     int delay_ps;
@@ -911,6 +1038,8 @@ module link_port_gate_tb;
 `ifdef INTERNAL_NETS
     end else if (run_name == "gate_activity") begin
       run_gate_activity();
+    end else if (run_name == "core_reset_crossings") begin
+      run_core_reset_crossings();
 `endif
     end else begin
       fail($sformatf("unknown test %s", run_name));
