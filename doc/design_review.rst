@@ -7,9 +7,11 @@ it. Rows R1 to R11 were found in the first design, rows S1 to S6 in the design
 after those fixes, rows T1 and T2 in the laid-out design, rows C1 to C11 in
 the clock plan of release 1.2 (``doc/spec.rst``, Clock budget), and rows W1 to
 W4 in the word-level clock gates of release 1.3 (``doc/spec.rst``, Word-level
-clock gates), and rows P1 to P5 in the partition's word gates of release 1.4
-(``doc/spec.rst``, Word gates in the partition), each read against the
-requirements alone. Every fix is part of the interface specification and
+clock gates), rows P1 to P5 in the partition's word gates of release 1.4
+(``doc/spec.rst``, Word gates in the partition), and rows V1 to V4 in the reset
+synchronizers and the release buffer's rule B of release 1.5 (``doc/spec.rst``,
+Resets and Append and pop pipeline), each read against the requirements
+alone. Every fix is part of the interface specification and
 the design specification.
 
 Bench runs are runs of ``tb/link_bridge_tb.sv`` selected by ``+test=<name>``,
@@ -416,3 +418,39 @@ run by ``make model``.
        skew is given.
      - ``make clock-report`` on the routed partition: ``core_clk`` skew 61.8
        ps at SS and 40.5 ps at FF
+   * - V1
+     - A core reset of 8 cycles, taken one edge late, resets ``link_receive_q``
+       at the third core edge. With the link restart hold's crossing into
+       ``rx_clk`` and the write pointer's crossing back each at its 1 ns bound,
+       the write pointer's reset reached the read side's synchronizer after the
+       read side had left reset, which then read 32 stale entries.
+     - minor, with a serious effect
+     - The FIFO's read side stays in reset until the restart hold releases
+       the write side (``fifo_read_reset_n``).
+     - ``make check-gates``, run ``core_reset_crossings`` of the partition
+       bench (crossings delayed to their bounds)
+   * - V2
+     - ``cfg_tx_train`` set during the link restart hold: the gearbox loaded its
+       training state only at a link-cycle load, and none happens while the
+       link is stopped, so the first link cycle after the restart carried no
+       marker.
+     - minor
+     - The training state follows ``cfg_tx_train`` while the link is stopped.
+     - partition bench run ``tx_marker_phase`` (training set in the hold)
+   * - V3
+     - An AHB transfer whose address phase is sampled at the first ``hclk``
+       edge after ``core_rst_n`` falls is decided before the AHB side's copy of
+       the core reset falls, so its ERROR follows one wait state.
+     - minor
+     - None needed: the response is legal and the transfer has no effect. The
+       interface specification now says so.
+     - bench runs ``reset_traffic`` and ``reset_idle``
+   * - V4
+     - Three edge counts in the reset text were wrong: the write side takes the
+       RX reset one ``rx_clk`` period after its copy falls, registers take an
+       assertion at the second or third edge after the input falls, and the
+       top's gated registers see at least 7 reset edges, since its gate enable
+       is a register.
+     - minor
+     - Text corrected. Every register needs one reset edge.
+     - partition and top bench runs ``reset_edges``
