@@ -42,7 +42,8 @@ reason = "resets are held released while the chains shift, so the synchronizers'
 scheme = "synchroniser"
 from = ["u_rx_fifo.write_gray_q*"]
 to = ["u_rx_fifo.u_write_pointer_sync.stage1_q[*]_reg"]
-reason = "Gray-coded RX FIFO write pointer, one bit changes per write"
+gated_by = ["u_core_control.link_receive_q*"]
+reason = "Gray-coded RX FIFO write pointer, one bit changes per write. The link restart hold clears this synchronizer with the read side until the write side is released"
 
 [[crossing]]
 scheme = "synchroniser"
