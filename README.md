@@ -343,11 +343,10 @@ Closed at this commit:
   then an eighth of the top's flops, 2,087 to 2,093 flops a chain (mean
   2,090.5), held to 10% of the mean by `make check-scan-plan` in CI, by the
   floorplan check and by the scan simulation.
-- The bench sees each partition's idle clock gates at the pins: halted and
-  idle, the TX pattern's marker phase shows that no core gate passed an edge,
-  and a flit without the link active lead finds the RX gate shut. The two
-  mutants that hold a core gate open are caught; three patches in
-  `tests/cases/bench/` make the run fail.
+- The idle clock gates are checked in two places. In the bench a flit without
+  the link active lead finds the RX gate shut. `make check-gates` counts the
+  core gate's edges while halted and idle, expecting none, and catches both
+  patches in `tests/cases/bench/` that hold a core gate open.
 - `make handoff` gathers GDS, abstract LEF, Liberty at SS, TT and FF (each
   written in a session of its own, without driving cells on the clock
   ports), the routed netlist, SPEF and both SDCs of both levels with a
@@ -473,7 +472,7 @@ also needs the Debian package `rumur`.
 | `make power-breakdown` | full-load power of the idle-power run's load window by level, unit and group (clock network, register, hold mux, hold buffer, other data path, leakage), checked against its total |
 | `make release-tables` | copies the per-lane skew table, the idle ratio and the power breakdown of a `make -k signoff` build into `runs/`, with the run and commit named |
 | `make check-scan-plan` | the top's scan plan against the 10% bound on chain length, from the synthesized netlist and the partition's placed chains |
-| `make check-gates` | `tests/bench/link_port_gate_tb.sv` in Icarus with `GATE_ACTIVITY` defined, counting the edges of the partition's gated clocks (training search, status offsets, RX FIFO and TX queue entries) against training, writes, pushes and lock changes |
+| `make check-gates` | runs that reach nets inside the design, with `INTERNAL_NETS` defined: the partition bench `tests/bench/link_port_gate_tb.sv` in Icarus (edges of the gated clocks against training, writes, pushes, lock changes and a halted idle stretch; the TX marker phase; reset copies against their clock edges; an RX reset split between the read pointer and its synchronizer; a minimum core reset with its crossings at their bounds) and the top bench in Verilator (reset copies against their clock edges) |
 | `make model` | the two Murphi models and their rule variants |
 | `make check` | the test command: bench, the partition's gate activity, mutants, coverage, the partition flow checks, the early sign-off of both levels and the scan plan |
 
