@@ -19,13 +19,12 @@ set synth_stubs [list $partition_dir/link_port_ports.v]
 
 # floorplan
 # the core outside the partitions is sized for 54% of the routed cells, taps and SRAMs: taps, placement buffering,
-# the clock tree and the SRAM hold buffers made them 1.039 times the synthesized cells and SRAMs in the build at
-# commit 525486d (9,524 against 9,166 um2). The word gates' own trees and delay buffers made them 1.067 times
-# (9,670 against 9,067 um2 after the clock stage, utilization 56.0%) in their first trial build, of which the
-# chain order by gate takes back about 1 point of hold buffers. At 0.510 the band comes out 97.74 um, the largest
-# band step within the die-area goal of 32,650 um2 (177.12 x 184.14 um): the next step, 98.28 um at 0.509, made the
-# die 32,711 um2 and failed sign-off's goals (run release-1.3a at commit a410eaa).
-set floorplan_utilization 0.510
+# the clock tree, the word gates' trees and the SRAM hold buffers make the routed cells about 1.07 times the
+# synthesized cells and SRAMs. The band grows in steps of two rows (0.54 um), each about 0.27 points of the top's
+# utilization. At 0.510 the band came out 105.84 um and the routed top 54.37% (run release-1.5 at commit 5678621),
+# over its step; 0.507 to 0.509 all give the next band, 106.38 um, for a die of 164.16 x 186.30 um (30,583 um2,
+# within the 32,650 um2 goal).
+set floorplan_utilization 0.508
 set floorplan_margin 1.08
 set partition_master link_port
 set partition_gap 6.0
