@@ -435,6 +435,32 @@ if {$corner eq "SS"} {
   }
   close $stream
 
+  # Slew at SS. In run release-1.5 an INVx4 in RVT drove a placement-buffered net of 23 loads whose far load read
+  # 321.4 ps against the kit's 320 ps at SS. The driver of such a net steps one flavour faster while the net's worst
+  # slew lies within slew_margin of the limit: one step to LVT took that load to 305.0 ps. These swaps stay out of
+  # the swap record, whose cells the hold sessions may step back.
+  foreach net [slew_nets] {
+    set worst [net_worst_slew $net]
+    set driver [$net getFirstOutput]
+    if {$worst < $max_slew_ps - $slew_margin || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set before $worst
+    while {$worst >= $max_slew_ps - $slew_margin && ![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]
+           && ![$inst isFixed]} {
+      set master [flavour_step [[$inst getMaster] getName] $faster]
+      if {$master eq "NULL"} {
+        break
+      }
+      swap $inst $master
+      sta::arrivals_invalid
+      set worst [net_worst_slew $net]
+    }
+    puts [format "eco: %s slew %.1f ps at SS before, %.1f ps after, driver %s now %s" [$net getName] $before $worst \
+      [$inst getName] [[$inst getMaster] getName]]
+  }
+
   # The setup slack of each register at SS after the swaps, the worst over its outputs and the worst over its data
   # inputs, for the hold sessions: a launching register steps slower there only with setup to spare at the corner
   # where setup binds, which those sessions don't load.
