@@ -591,6 +591,22 @@ Area is standard-cell area.
      - 0 (router)
      - 89,997 cells in all, 54,057 placed at the top, 8,985 a partition
      - 7,201.6 top, 1,623.7 partition
+   * - release-1.5, make -k signoff, clean checkout at 5678621, continued at cd918c4 and eb50ed8 (``release-1.5.rst``)
+     - eb50ed8
+     - link_port and link_bridge
+     - first pass: partition ``crossings`` fails on an unlisted synchronizer
+       clear, top utilization 54.37%; second pass (band 0.508): top slew at
+       SS 321.4 ps at one pin; third pass (ECO): ``SIGNOFF PASS link_port``,
+       ``SIGNOFF OPEN link_bridge`` on the ``tool:`` row alone, every own
+       script passes; 24.783 mW at full load; idle 9.22%; utilization 59.61%
+       and 54.08%
+     - +5.0 (flat, SS)
+     - 0.0
+     - pass, both modes, SS, TT and FF (sign-off, top); flat +0.2 ps shift FF
+     - 0 (global route)
+     - 0 (router)
+     - 89,799 standard cells in all
+     - 7,220.9 top, 1,640.8 partition
 
 Records:
 
@@ -630,6 +646,9 @@ Records:
 * ``release-1.4.rst``: release 1.4, the partition's word gates, the clock-stage
   attempts that placed them, the outlines derived again, the first routed
   partition, run release-1.4 and the trace of flat timing against the views.
+* ``release-1.5.rst``: release 1.5, the three functional repairs and two
+  found by their review, the tests that fail before each, the shift-mode
+  balance between the levels, and run release-1.5 in its passes.
 
 The 12-domain run's -680 ps path came from a working copy of the AHB slave that
 gated ``hreadyout`` with the raw ``hresetn``. That copy was never committed, and

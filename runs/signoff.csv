@@ -8,19 +8,19 @@ link_bridge,bench_load_end_ns,6325.5
 link_bridge,bench_load_start_ns,1725.5
 link_bridge,bench_rx_to_buffer_cycles,13
 link_bridge,bench_stream_interval_cycles,2
-link_bridge,cell_area_um2,7201.57
-link_bridge,core_area_um2,29743.2
-link_bridge,die_area_um2,30494.4
-link_bridge,excepted_endpoints,1348
+link_bridge,cell_area_um2,7220.89
+link_bridge,core_area_um2,29830.7
+link_bridge,die_area_um2,30583
+link_bridge,excepted_endpoints,1336
 link_bridge,exceptions,20
-link_bridge,hold_slack_ns,-0.012236
+link_bridge,hold_slack_ns,0.00201
 link_bridge,max_delays_ns,11
 link_bridge,period_ns,1
-link_bridge,power_mw,88.6865
-link_bridge,setup_slack_ns,0.006945
-link_bridge,synth_cells,52421
-link_bridge,timed_endpoints,36803
-link_bridge,wire_length_um,377735
+link_bridge,power_mw,88.9506
+link_bridge,setup_slack_ns,0.006124
+link_bridge,synth_cells,51046
+link_bridge,timed_endpoints,37166
+link_bridge,wire_length_um,374276
 link_bridge_tx_reset,bench_cycles,9223
 link_bridge_tx_reset,bench_flit_interval_cycles,2
 link_bridge_tx_reset,bench_idle_end_ns,8858.5
@@ -52,19 +52,19 @@ link_port,bench_load_end_ns,6325.5
 link_port,bench_load_start_ns,1725.5
 link_port,bench_rx_to_buffer_cycles,13
 link_port,bench_stream_interval_cycles,2
-link_port,cell_area_um2,1623.72
+link_port,cell_area_um2,1640.77
 link_port,core_area_um2,2776.03
 link_port,die_area_um2,3023.31
-link_port,excepted_endpoints,338
+link_port,excepted_endpoints,334
 link_port,exceptions,23
-link_port,hold_slack_ns,0.005904
+link_port,hold_slack_ns,0.002705
 link_port,max_delays_ns,11
 link_port,period_ns,1
-link_port,power_mw,2.7666
+link_port,power_mw,2.80204
 link_port,setup_slack_ns,0
-link_port,synth_cells,7975
-link_port,timed_endpoints,13216
-link_port,wire_length_um,52220
+link_port,synth_cells,7984
+link_port,timed_endpoints,13225
+link_port,wire_length_um,53646.1
 link_port_tx_reset,bench_cycles,9223
 link_port_tx_reset,bench_flit_interval_cycles,2
 link_port_tx_reset,bench_idle_end_ns,8858.5

@@ -10,20 +10,20 @@ TX queue and launch) around a `link_bridge` top with the crossbar, eight
 `fakeregfile_128x64` release-buffer SRAMs, 11 per-domain phase counters, four
 release schedulers and an AHB-Lite register block.
 
-![link_bridge routed in run release-1.4 at commit 01cb1c0, M1 to M7, with the four partitions](runs/images/link_bridge_route_release_1.4.png)
+![link_bridge routed in run release-1.5 at commit eb50ed8, M1 to M7, with the four partitions](runs/images/link_bridge_route_release_1.5.png)
 
-Release 1.4 is the layout that `make -k signoff` built from a clean clone at
-commit 01cb1c0 with 8 threads (run release-1.4, `runs/release-1.4.rst`). It
-puts the partition's rarely loaded registers behind 26 word-level clock gates
-and rebuilds both levels at outlines derived again from the smaller
-partition: 77.76 x 38.88 um and 164.16 x 185.76 um. Full-load standard-cell
-power falls from 34.682 to 24.549 mW (estimate), 29% below release 1.3. The
-partition is signed off (`SIGNOFF PASS link_port`). The top is not signed
-off: besides the link ports' `tool:` row it misses shift-mode hold at FF into
-`u_port2` by 12.2 ps (67 endpoints), which flat timing also reads (-17.1 ps),
-because the partition's scan_clk delay chain is still set from its core_clk
-latency, which the release made 39 ps shorter. Both misses stand in
-`signoff/pending` with their causes.
+Release 1.5 is the layout of run release-1.5 (`runs/release-1.5.rst`):
+`make -k signoff` from a clean clone at commit 5678621 with 8 threads,
+continued in that clone at cd918c4 and eb50ed8, whose changes the make rules
+rebuilt from the stages they touched. It mends three functional faults of
+the RTL (the TX training marker phase after a halt, a release slot lost when
+an append links to a head about to be picked, and an RX reset reaching the
+FIFO's read side at two core edges) and two that a review of the mends found,
+and keeps every figure the documents state. The partition is signed off
+(`SIGNOFF PASS link_port`). The top is open only on the link ports' `tool:`
+row (`SIGNOFF OPEN link_bridge`), so it is not signed off; every project
+script passes on the same layout. The figures of the targets table below
+are release 1.4's unless the Release 1.5 section gives them again.
 
 ## Targets and results
 
@@ -66,6 +66,45 @@ typical-only model and are estimates.
 | mutants caught, all / control | 85% / 70% | 96.7% / 100% | 93.3% / 100% (28 of 30, 20 of 20) |
 | scan shift through every chain | pass | pass, 4 chains | pass, 8 chains of 2,087 to 2,093 flops through the partitions, routed netlists |
 | four-state reset simulation, RTL and synthesized netlist | no output unknown | - | pass |
+
+## Release 1.5
+
+The repairs, the tests that fail before each and the passes of the run are
+in `runs/release-1.5.rst`; the review rows are V1 to V4 of
+`doc/design_review.rst`.
+
+| figure | target | release 1.4 (run release-1.4) | release 1.5 (run release-1.5 at eb50ed8) |
+| --- | --- | --- | --- |
+| `SIGNOFF` link_port | PASS | PASS, 27 checks | PASS, 27 checks |
+| `SIGNOFF` link_bridge | open on the `tool:` row at most | FAIL on shift-mode hold at FF (-12.2 ps) | OPEN on the `tool:` row alone, 27 checks pass |
+| flat timing, func and shift, SS and FF | pass | shift FF -17.1 ps | pass: setup +5.0 ps (SS), hold +2.0 ps (func, FF), +0.2 ps (shift, FF) |
+| flit interval / RX pins to buffer write | 2.0 / 18 core cycles | 2 / 13 | 2 / 13 |
+| full-load standard-cell power (estimate) | 29.48 mW | 24.549 mW | 24.783 mW |
+| idle over full load | 15% | 9.21% | 9.22% |
+| core_clk skew in the partition, SS / FF | 80 ps | 61.8 / 40.5 ps | 59.3 / 43.4 ps |
+| core_clk skew across the hierarchy, SS / FF | 100 ps | 73.8 / 72.6 ps | 96.8 / 66.4 ps |
+| core_clk insertion from the top pin, SS / FF | 600 ps | 462.3 / 290.6 ps | 479.5 / 289.9 ps |
+| lane table RX / TX, SS and FF | 60 / 70 ps | 26.6, 20.0 / 17.8, 10.3 ps | 33.8, 17.5 / 17.6, 8.3 ps |
+| utilization, partition / top | 60% / 54% within a step | 58.99% / 54.24% | 59.61% / 54.08% |
+| top die | 32,650 um2 | 164.16 x 185.76 um | 164.16 x 186.30 um (30,583 um2) |
+| SLVT share | 35% | 2.7% | 2.9% (2,562 of 89,799 cells) |
+
+Release 1.5 is rebuilt by
+
+    git checkout eb50ed8
+    make -k signoff NUM_THREADS=8
+
+Closed in release 1.5: the shift-mode hold between the levels (each
+partition's core registers now meet scan_clk with its rx registers, and the
+top's chains are sized from that mean), the three repairs and the two review
+findings, and the text that said something false. Open: the link ports'
+`tool:` row; flat hold at FF is thin (+0.2 ps in the shift mode, +2.0 ps
+functional); skew across the hierarchy rose to 96.8 ps at SS, within its
+100 ps limit, cause not traced; the partition's own TX setup and the views'
+missing check derate (both in `signoff/pending`); a read of the AHB slave
+whose last wait state meets a core reset gets OKAY with cleared bits, which
+the interface specification states and the RTL does not mend;
+`signoff run --release` was not run on this layout.
 
 ## Release 1.4
 
