@@ -128,5 +128,5 @@ top = "link_bridge_boundary_tb"
 files = ["tests/bench/link_bridge_boundary_tb.sv"]
 inc = []
 defines = []
-plusargs = ["+test=ratio_bits", "+test=address_map", "+test=tx_restart", "+test=release_slot", "+test=reset_edges"]
+plusargs = ["+test=ratio_bits", "+test=address_map", "+test=tx_restart", "+test=release_slot", "+test=reset_edges", "+test=reset_read"]
 timescale = "1ns/1ps"

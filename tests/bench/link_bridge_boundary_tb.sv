@@ -849,6 +849,70 @@ module link_bridge_boundary_tb;
     reg_write(ADDR_LINK_CTRL, 32'h0);
   endtask
 
+  // single reads meeting a core reset at every half nanosecond of the data phase. A read that ends OKAY returns
+  // the value the register held before the reset or its reset value, never a value it did not hold.
+  localparam int READ_DOMAIN = 1;
+  localparam logic [31:0] READ_RATIO = 32'h0005_0003;
+
+  int read_errors = 0;
+  int read_okays = 0;
+  int read_reset_values = 0;
+
+  task automatic read_meeting_reset(input logic [11:0] address, input int offset_steps, input logic [31:0] held,
+                                    input logic [31:0] reset_value);
+    logic [31:0] value;
+    bit error;
+    int data_cycles;
+    string expected;
+    fork
+      ahb_transfer(1'b0, address, '0, 3'd2, value, error, data_cycles);
+      begin
+        wait (hsel);
+        @(posedge hclk);
+        #(offset_steps * 0.5);
+        core_rst_n = 1'b0;
+        #10.0;
+        core_rst_n = 1'b1;
+      end
+    join
+    #40.0;
+    if (error) begin
+      read_errors++;
+    end else begin
+      read_okays++;
+      if (value === reset_value && value !== held) begin
+        read_reset_values++;
+      end
+      if (value !== held && value !== reset_value) begin
+        expected = $sformatf("expected %08h", held);
+        if (reset_value !== held) begin
+          expected = $sformatf("%s or %08h", expected, reset_value);
+        end
+        fail($sformatf("read %03h with core_rst_n low %0.1f ns after its address was sampled: OKAY with %08h, %s",
+                       address, offset_steps * 0.5, value, expected));
+      end
+    end
+  endtask
+
+  task automatic run_reset_read();
+    logic [31:0] id;
+    power_up();
+    phase = "reads meeting a core reset";
+    id = {24'h4C42_01, 8'(num_domains)};
+    for (int step = 0; step < 52; step++) begin
+      read_meeting_reset(ADDR_ID, step, id, id);
+      reg_write(ratio_address(READ_DOMAIN), READ_RATIO);
+      read_meeting_reset(ratio_address(READ_DOMAIN), step, READ_RATIO, RATIO_RESET);
+    end
+    $display("note: reset_read: %0d ERROR, %0d OKAY of which %0d with the reset value", read_errors, read_okays,
+             read_reset_values);
+
+    // undisturbed access afterwards
+    reg_check(ADDR_ID, id);
+    reg_write(ratio_address(READ_DOMAIN), READ_RATIO);
+    reg_check(ratio_address(READ_DOMAIN), READ_RATIO);
+  endtask
+
 `ifdef INTERNAL_NETS
   // every synchronized reset copy changes only in the time step of a rising edge of its own clock
   real core_root_edge = -1.0;
@@ -901,6 +965,7 @@ module link_bridge_boundary_tb;
       "tx_restart": run_tx_restart();
       "release_slot": run_release_slot();
       "reset_edges": run_reset_edges();
+      "reset_read": run_reset_read();
       default: fail($sformatf("unknown test %s", run_name));
     endcase
     if (failures == 0) begin
