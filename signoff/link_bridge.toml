@@ -121,8 +121,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the flow puts where a scan chain changes clock root; each closes on the capturing flop's edge in the shift mode, and its scan input is deselected in the functional mode"
 
-# ratio bits of every domain, the address map with its error responses, and the tx pattern phase
-# after a core reset that ends inside an rx reset
+# ratio bits of every domain, the address map with its error responses, the tx pattern phase after a core reset
+# that ends inside an rx reset, release slots, resets at random phases, and reads that meet a core reset
 [[extra_bench]]
 top = "link_bridge_boundary_tb"
 files = ["tests/bench/link_bridge_boundary_tb.sv"]

@@ -139,10 +139,10 @@ module register_block #(
     end
   end
 
+  // kept through a core reset, because the AHB side loads it after the acknowledge has crossed to hclk and can
+  // still end the read with OKAY after this domain has taken the reset
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      read_data_q <= 32'd0;
-    end else if (perform && !write) begin
+    if (reset_n && perform && !write) begin
       read_data_q <= read_value;
     end
   end
