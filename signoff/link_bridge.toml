@@ -65,13 +65,13 @@ reason = "request and acknowledge of the four-phase register handshake, each a l
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.address*", "u_ahb.write*"]
-reason = "transfer address, direction and write data, held on hclk while the request is high and used only after the synchronized request"
+reason = "transfer address, direction and write data, held on hclk from the start of a transfer to the start of the next, through hresetn, and used only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.read_data*"]
 to = ["u_ahb.hrdata*"]
-reason = "read data, held on core_clk while the acknowledge is high and taken only after the synchronized acknowledge"
+reason = "read data, held on core_clk from one performed read to the next, through a core reset, and taken only after the synchronized acknowledge"
 
 [[macro]]
 name = "link_port"

@@ -159,30 +159,33 @@ module ahb_slave #(
     end
   end
 
-  // transfer registers, held stable while the request is high
+  // transfer registers, without reset because the core side can still perform a request that hresetn cut short
+  // after the slave has taken the reset
+  always_ff @(posedge hclk) begin
+    if (reset_n && transfer_start(hsel, hready, htrans[1], hreadyout_q)) begin
+      address_q <= haddr[11:2];
+      write_q <= hwrite;
+      ratio_q <= hwrite && (haddr[11:8] == 4'h1);
+    end
+    if (reset_n && (state_q == CHECK) && write_q) begin
+      write_data_q <= hwdata;
+    end
+  end
+
+  // request and read data
   always_ff @(posedge hclk) begin
     if (!reset_n) begin
-      address_q <= 10'd0;
-      write_q <= 1'b0;
-      ratio_q <= 1'b0;
-      write_data_q <= 32'd0;
       request_q <= 1'b0;
       hrdata_q <= 32'd0;
     end else begin
-      if (transfer_start(hsel, hready, htrans[1], hreadyout_q)) begin
-        address_q <= haddr[11:2];
-        write_q <= hwrite;
-        ratio_q <= hwrite && (haddr[11:8] == 4'h1);
-      end
-      if ((state_q == CHECK) && write_q) begin
-        write_data_q <= hwdata;
-      end
       if (state_q == REQUEST) begin
         if (!core_reset_n) begin
           request_q <= 1'b0;
         end else if (request_q && acknowledge_sync) begin
           request_q <= 1'b0;
-          hrdata_q <= read_data;
+          if (!write_q) begin
+            hrdata_q <= read_data;
+          end
         end else if (!request_q && !acknowledge_sync && settled_q[1]) begin
           // a new request waits until the previous handshake has fully returned
           request_q <= 1'b1;
