@@ -122,11 +122,13 @@ names = ["scan_lockup_*"]
 reason = "lockup latches that the flow puts where a scan chain changes clock root; each closes on the capturing flop's edge in the shift mode, and its scan input is deselected in the functional mode"
 
 # ratio bits of every domain, the address map with its error responses, the tx pattern phase after a core reset
-# that ends inside an rx reset, release slots, resets at random phases, and reads that meet a core reset
+# that ends inside an rx reset, release slots, resets at random phases, reads that meet a core reset, a write as the
+# first transfer after power-up, and ratio writes that meet hresetn
 [[extra_bench]]
 top = "link_bridge_boundary_tb"
 files = ["tests/bench/link_bridge_boundary_tb.sv"]
 inc = []
 defines = []
-plusargs = ["+test=ratio_bits", "+test=address_map", "+test=tx_restart", "+test=release_slot", "+test=reset_edges", "+test=reset_read"]
+plusargs = ["+test=ratio_bits", "+test=address_map", "+test=tx_restart", "+test=release_slot", "+test=reset_edges", "+test=reset_read",
+            "+test=write_first", "+test=reset_write"]
 timescale = "1ns/1ps"

@@ -253,8 +253,7 @@ module link_bridge_boundary_tb;
   endtask
 
   // power-up, rx resets released after the core reset
-  task automatic power_up();
-    logic [31:0] id;
+  task automatic release_resets();
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     rx_rst_n = '0;
@@ -267,6 +266,11 @@ module link_bridge_boundary_tb;
     @(negedge core_clk);
     rx_rst_n = '1;
     #10.0;
+  endtask
+
+  task automatic power_up();
+    logic [31:0] id;
+    release_resets();
     expect_okay(1'b0, ADDR_ID, '0, id);
     if (id[31:8] != 24'h4C42_01 || id[7:0] < 8'd8 || id[7:0] > 8'd24) begin
       fail($sformatf("ID reads %08h", id));
@@ -913,6 +917,156 @@ module link_bridge_boundary_tb;
     reg_check(ratio_address(READ_DOMAIN), READ_RATIO);
   endtask
 
+  // a write as the first transfer after power-up; hrdata stays known through writes, an ERROR response and reads
+  bit hrdata_watch = 1'b0;
+  int hrdata_unknown = 0;
+
+  always @(negedge hclk) begin
+    if (hrdata_watch && $isunknown(hrdata)) begin
+      if (hrdata_unknown == 0) begin
+        fail($sformatf("%s: hrdata is %08h", phase, hrdata));
+      end
+      hrdata_unknown++;
+    end
+  end
+
+  task automatic run_write_first();
+    logic [31:0] id;
+    release_resets();
+    hrdata_watch = 1'b1;
+
+    phase = "first write";
+    reg_write(ratio_address(0), 32'h0003_0001);
+    phase = "writes";
+    reg_write(ratio_address(1), 32'h0007_0005);
+    reg_write(ADDR_LINK_CTRL, 32'h0);
+    phase = "ERROR response";
+    expect_error(1'b1, ratio_address(1), 32'h0000_0001, 3'd2, 1);
+    expect_error(1'b0, 12'h300, '0, 3'd2, 0);
+
+    phase = "reads";
+    expect_okay(1'b0, ADDR_ID, '0, id);
+    if (id[31:8] != 24'h4C42_01) begin
+      fail($sformatf("ID reads %08h", id));
+    end
+    reg_check(ratio_address(0), 32'h0003_0001);
+    reg_check(ratio_address(1), 32'h0007_0005);
+    reg_check(ADDR_LINK_CTRL, 32'h0);
+    reg_check(ratio_address(2), RATIO_RESET);
+    if (hrdata_unknown > 0) begin
+      $display("note: write_first: hrdata unknown in %0d hclk cycles", hrdata_unknown);
+    end
+  endtask
+
+  // RATIO writes meeting hresetn at every quarter nanosecond of the data phase, with the top gate shut. The slave
+  // raises its request 2 hclk cycles after the address phase and takes hresetn at the second hclk edge after it
+  // falls, so a write must take effect if hresetn falls after the first hclk edge of its data phase and must not if
+  // it falls before.
+  localparam int WRITE_DOMAIN = 2;
+  localparam int OTHER_DOMAIN = 3;
+  localparam logic [31:0] WRITE_OLD = 32'h5555_1555;
+  localparam logic [31:0] WRITE_NEW = 32'hAAAA_2AAA;
+  localparam logic [31:0] OTHER_RATIO = 32'h0009_0004;
+  localparam real REQUEST_LEAD = 0.03;
+
+  int writes_taken = 0;
+  int writes_lost = 0;
+
+  // stretches one low half of core_clk so that a rising edge comes lead ns ahead of time target
+  task automatic core_edge_ahead(input real target, input real lead);
+    int period_ps;
+    int shift_ps;
+    period_ps = int'(core_period * 1000.0);
+    @(posedge core_clk);
+    shift_ps = int'((target - lead - $realtime - core_period) * 1000.0) % period_ps;
+    #(core_period / 4.0);
+    core_period = (period_ps + 2 * shift_ps) / 1000.0;
+    #(period_ps / 2000.0);
+    core_period = period_ps / 1000.0;
+  endtask
+
+  task automatic write_meeting_reset(input real offset, output bit ended_first);
+    logic [31:0] value;
+    bit error;
+    bit ended;
+    int data_cycles;
+    real address_edge;
+    reg_write(ratio_address(WRITE_DOMAIN), WRITE_OLD);
+    #40.0;
+    ended = 1'b0;
+    ended_first = 1'b0;
+    fork
+      begin
+        ahb_transfer(1'b1, ratio_address(WRITE_DOMAIN), WRITE_NEW, 3'd2, value, error, data_cycles);
+        ended = 1'b1;
+      end
+      begin
+        wait (hsel);
+        @(posedge hclk);
+        address_edge = $realtime;
+        fork
+          core_edge_ahead(address_edge + 8.0, REQUEST_LEAD);
+          begin
+            #(offset);
+            if (ended) begin
+              ended_first = 1'b1;
+            end else begin
+              hresetn = 1'b0;
+              #33.0;
+              hresetn = 1'b1;
+            end
+          end
+        join
+      end
+    join
+    if (ended_first) begin
+      return;
+    end
+    #40.0;
+
+    expect_okay(1'b0, ratio_address(WRITE_DOMAIN), '0, value);
+    if (value === WRITE_NEW) begin
+      writes_taken++;
+    end else if (value === WRITE_OLD) begin
+      writes_lost++;
+    end
+    if (value !== WRITE_NEW && value !== WRITE_OLD) begin
+      fail($sformatf("hresetn fell %0.3f ns into the data phase: RATIO%0d reads %08h, expected %08h or %08h", offset,
+                     WRITE_DOMAIN, value, WRITE_OLD, WRITE_NEW));
+    end else if (offset > 4.0 && value !== WRITE_NEW) begin
+      fail($sformatf("hresetn fell %0.3f ns into the data phase, with the request raised before the slave took it: %s",
+                     offset, $sformatf("RATIO%0d reads %08h, expected %08h", WRITE_DOMAIN, value, WRITE_NEW)));
+    end else if (offset < 4.0 && value !== WRITE_OLD) begin
+      fail($sformatf("hresetn fell %0.3f ns into the data phase, with no request raised: %s", offset,
+                     $sformatf("RATIO%0d reads %08h, expected %08h", WRITE_DOMAIN, value, WRITE_OLD)));
+    end
+    reg_check(ratio_address(OTHER_DOMAIN), OTHER_RATIO);
+  endtask
+
+  task automatic run_reset_write();
+    bit ended_first;
+    int steps;
+    power_up();
+    phase = "writes meeting hresetn";
+    // A core clock 2 % slow, with a rising edge 30 ps ahead of the hclk edge that raises the request, stands in for the
+    // request path delay that a zero-delay simulation lacks.
+    core_period = 1.02;
+    reg_write(ratio_address(OTHER_DOMAIN), OTHER_RATIO);
+    steps = 0;
+    ended_first = 1'b0;
+    while (!ended_first) begin
+      write_meeting_reset(0.125 + 0.25 * steps, ended_first);
+      steps++;
+    end
+    $display("note: reset_write: %0d of %0d writes took effect, %0d kept the old value", writes_taken, steps - 1,
+             writes_lost);
+
+    // undisturbed access afterwards
+    reg_write(ratio_address(WRITE_DOMAIN), WRITE_NEW);
+    reg_check(ratio_address(WRITE_DOMAIN), WRITE_NEW);
+    reg_check(ratio_address(OTHER_DOMAIN), OTHER_RATIO);
+  endtask
+
 `ifdef INTERNAL_NETS
   // every synchronized reset copy changes only in the time step of a rising edge of its own clock
   real core_root_edge = -1.0;
@@ -966,6 +1120,8 @@ module link_bridge_boundary_tb;
       "release_slot": run_release_slot();
       "reset_edges": run_reset_edges();
       "reset_read": run_reset_read();
+      "write_first": run_write_first();
+      "reset_write": run_reset_write();
       default: fail($sformatf("unknown test %s", run_name));
     endcase
     if (failures == 0) begin
