@@ -23,6 +23,12 @@ module four_state_tb;
   wire  [3:0]  tx_frame;
   wire  [7:0]  scan_out;
 
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = 12'd0;
+  logic [1:0]  htrans = 2'd0;
+  logic        hwrite = 1'b0;
+  logic [31:0] hwdata = 32'd0;
+
   // clocks at their periods, each rx clock at its own phase
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
   always #(HCLK_PERIOD / 2) hclk = !hclk;
@@ -33,18 +39,18 @@ module four_state_tb;
     end
   end
 
-  // idle inputs, scan off
+  // idle inputs but one register write, scan off
   link_bridge dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .hclk       (hclk),
     .hresetn    (hresetn),
-    .hsel       (1'b0),
-    .haddr      (12'd0),
-    .htrans     (2'd0),
-    .hwrite     (1'b0),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
     .hsize      (3'd2),
-    .hwdata     (32'd0),
+    .hwdata     (hwdata),
     .hready     (1'b1),
     .hrdata     (hrdata),
     .hreadyout  (hreadyout),
@@ -159,7 +165,33 @@ module four_state_tb;
     rx_rst_n = '1;
     release_time = $realtime;
     released = 1'b1;
-    #(IDLE_CYCLES * CORE_PERIOD);
+
+    // a write as the first transfer, which must leave hrdata known
+    #(100 * CORE_PERIOD);
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = 12'h004;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = 32'd0;
+    @(negedge hclk);
+    if (hreadyout !== 1'b0) begin
+      $display("error: the register write had no wait state");
+    end
+    repeat (20) begin
+      if (hreadyout !== 1'b0) begin
+        break;
+      end
+      @(negedge hclk);
+    end
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+      $display("error: the register write did not end with OKAY");
+    end
+    #((IDLE_CYCLES - 200) * CORE_PERIOD);
 
     failed = 0;
     for (int index = 0; index < PORTS_CHECKED; index++) begin
@@ -169,7 +201,7 @@ module four_state_tb;
       $display("OUTPUT %-16s last_unknown_ns %8.3f unknown_samples_after_release %0d %s", output_name(index),
         last_unknown[index], unknown_after[index], (unknown_after[index] == 0) ? "PASS" : "FAIL");
     end
-    $display("FOUR_STATE %s %0d of %0d outputs unknown after the release at %0.3f ns, %0d core cycles idle",
+    $display("FOUR_STATE %s %0d of %0d outputs unknown after the release at %0.3f ns, %0d core cycles with one register write",
       (failed == 0) ? "PASS" : "FAIL", failed, PORTS_CHECKED, release_time, IDLE_CYCLES);
     $finish;
   end
