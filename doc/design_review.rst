@@ -8,10 +8,11 @@ after those fixes, rows T1 and T2 in the laid-out design, rows C1 to C11 in
 the clock plan of release 1.2 (``doc/spec.rst``, Clock budget), and rows W1 to
 W4 in the word-level clock gates of release 1.3 (``doc/spec.rst``, Word-level
 clock gates), rows P1 to P5 in the partition's word gates of release 1.4
-(``doc/spec.rst``, Word gates in the partition), and rows V1 to V4 in the reset
+(``doc/spec.rst``, Word gates in the partition), rows V1 to V4 in the reset
 synchronizers and the release buffer's rule B of release 1.5 (``doc/spec.rst``,
-Resets and Append and pop pipeline), each read against the requirements
-alone. Every fix is part of the interface specification and
+Resets and Append and pop pipeline), and rows A1 to A3 in the register access
+path of release 1.6 (``doc/spec.rst``, AHB slave and register block), each read
+against the requirements alone. Every fix is part of the interface specification and
 the design specification.
 
 Bench runs are runs of ``tb/link_bridge_tb.sv`` selected by ``+test=<name>``,
@@ -454,3 +455,30 @@ run by ``make model``.
      - minor
      - Text corrected. Every register needs one reset edge.
      - partition and top bench runs ``reset_edges``
+   * - A1
+     - ``hresetn`` alone in a write's wait states, with the top's gate shut: the
+       slave raises the request, then takes the reset and clears the address,
+       direction and write data registers at one edge, while the register block
+       performs the request up to 4 core cycles after it rose. With 60 to 80 ps
+       more on the request path than on the bus bits, ``RATIO2`` was written as
+       0, a value that the slave refuses, in 16 of 2,000 runs.
+     - minor
+     - The transfer registers have no reset and load only while the slave is
+       out of reset.
+     - top bench run ``reset_write`` of ``tests/bench/link_bridge_boundary_tb.sv``
+       (``hresetn`` swept over a ``RATIO`` write, gate shut)
+   * - A2
+     - With the read data register kept through a core reset, and so without
+       reset, a write as the first transfer after power-up loaded ``hrdata``
+       from it and left ``hrdata`` unknown until the first read.
+     - minor
+     - ``hrdata`` is loaded on reads only.
+     - ``make four-state`` (a write as the first transfer)
+   * - A3
+     - ``hresetn`` in a transfer's wait states ends the transfer with
+       ``hreadyout`` 1 and ``hresp`` 0, and a read with ``hrdata`` 0, while the
+       specification said the slave answers ERROR while its reset is asserted.
+     - minor
+     - None needed: AHB-Lite asks a slave in reset to hold ``hreadyout`` at 1.
+       The interface specification now states the outcome.
+     - text only, no test

@@ -714,8 +714,10 @@ cycles. All three resets are asserted together at power-up.
        port keeps running.
    * - ``hresetn``
      - Resets the AHB slave and its side of the handshake. A transfer in progress
-       ends. A write takes effect if the slave had raised its request before the
-       reset, otherwise not. Register contents are kept. The first transfer
+       ends with ``hreadyout`` 1 and ``hresp`` 0, as AHB-Lite asks of a slave in
+       reset, and a read ended so returns 0. A write takes effect if the slave
+       had raised its request before it took the reset, otherwise not. Register
+       contents are kept. The first transfer
        after the reset waits until the core side has finished any handshake that
        the reset cut short.
 
@@ -796,8 +798,8 @@ Requests that meet
      - ERROR response, no effect.
    * - Core reset during an AHB transfer in wait states
      - The transfer ends with ERROR, or with OKAY if the reset comes in its
-       last wait state. Such a write has taken effect, and such a read may
-       return its value with any bits cleared.
+       last wait state. Such a write has taken effect before the reset, and
+       such a read returns the value that the register held before the reset.
    * - AHB transfer in the first ``hclk`` cycles after ``core_rst_n`` rises
      - ERROR until the AHB side's copy of the core reset is released, OKAY
        after it.

@@ -409,9 +409,16 @@ handshake through two-flop synchronizers in each direction. The address,
 direction and write data are held stable in ``hclk`` registers while the request
 is high. The register block performs the access at one core edge, raises the
 acknowledge with the read data registered, and drops it when the request falls.
+The read data register has no reset. The slave takes it after the acknowledge
+has crossed to ``hclk``, which can be after the core domain has taken a core
+reset, and the register must then still hold the value that was read. The slave
+loads ``hrdata`` on reads only.
 A new request is raised only after the previous acknowledge has been seen low.
-The slave answers ERROR itself while its own reset or its synchronized copy of
-the core reset is asserted, and abandons a request when that copy asserts.
+The slave answers ERROR itself to a transfer that starts while its own reset or
+its synchronized copy of the core reset is asserted, and abandons a request when
+the core reset's copy asserts. The address, direction and write data registers
+have no reset either, because the register block can still perform a request
+that ``hresetn`` cut short after the slave has taken the reset.
 
 The shortest transfer has 5 wait states. The request is raised 2 ``hclk`` cycles
 after the address phase, reaches the register block 2 to 3 core cycles later, is
