@@ -607,6 +607,21 @@ Area is standard-cell area.
      - 0 (router)
      - 89,799 standard cells in all
      - 7,220.9 top, 1,640.8 partition
+   * - release-1.6, top from synthesis at 409fd79 in a clone holding run release-1.5's build, sign-off at 074cf9d (``release-1.6.rst``)
+     - 409fd79
+     - link_bridge (link_port kept from release-1.5)
+     - first top sign-off fails ``levels``, the partition's report being older
+       than the AHB slave; partition and top signed off again:
+       ``SIGNOFF PASS link_port``, ``SIGNOFF OPEN link_bridge`` on the
+       ``tool:`` row alone, every own script passes; 24.862 mW at full load;
+       idle 8.88%; utilization 59.61% and 54.17%
+     - +5.1 (sign-off and flat, SS)
+     - 0.0
+     - pass, both modes, SS, TT and FF (sign-off, top); +1.2 ps FF, both modes
+     - 0 (global route)
+     - 0 (router)
+     - 89,817 cells in all (sign-off's count)
+     - 7,236.7 top, 1,640.8 partition
 
 Records:
 
@@ -649,6 +664,9 @@ Records:
 * ``release-1.5.rst``: release 1.5, the three functional repairs and two
   found by their review, the tests that fail before each, the shift-mode
   balance between the levels, and run release-1.5 in its passes.
+* ``release-1.6.rst``: release 1.6, the register access path between
+  ``hclk`` and ``core_clk`` mended for core resets and ``hresetn``, the tests
+  that fail before each repair, and run release-1.6.
 
 The 12-domain run's -680 ps path came from a working copy of the AHB slave that
 gated ``hreadyout`` with the raw ``hresetn``. That copy was never committed, and

@@ -8,19 +8,19 @@ link_bridge,bench_load_end_ns,6325.5
 link_bridge,bench_load_start_ns,1725.5
 link_bridge,bench_rx_to_buffer_cycles,13
 link_bridge,bench_stream_interval_cycles,2
-link_bridge,cell_area_um2,7220.89
+link_bridge,cell_area_um2,7236.68
 link_bridge,core_area_um2,29830.7
 link_bridge,die_area_um2,30583
-link_bridge,excepted_endpoints,1336
+link_bridge,excepted_endpoints,1338
 link_bridge,exceptions,20
-link_bridge,hold_slack_ns,0.00201
+link_bridge,hold_slack_ns,0.00119
 link_bridge,max_delays_ns,11
 link_bridge,period_ns,1
-link_bridge,power_mw,88.9506
-link_bridge,setup_slack_ns,0.006124
-link_bridge,synth_cells,51046
+link_bridge,power_mw,89.0413
+link_bridge,setup_slack_ns,0.005113
+link_bridge,synth_cells,50895
 link_bridge,timed_endpoints,37166
-link_bridge,wire_length_um,374276
+link_bridge,wire_length_um,373843
 link_bridge_tx_reset,bench_cycles,9223
 link_bridge_tx_reset,bench_flit_interval_cycles,2
 link_bridge_tx_reset,bench_idle_end_ns,8858.5
