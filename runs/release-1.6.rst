@@ -21,9 +21,10 @@ about 2 ns after the fall. The AHB side's copy, ``u_ahb_core_reset_sync``,
 falls at the first ``hclk`` edge after the fall, and the slave's REQUEST
 state sees it one edge later, up to 8 ns after the fall. A read whose
 synchronized acknowledge was seen at an edge in between ended with OKAY and
-loaded ``hrdata`` from the cleared register. The RTL of release 1.4, whose
-synchronizers asserted at once, cleared the register and the AHB side's copy
-together, and no read returned a wrong value.
+loaded ``hrdata`` from the cleared register. In release 1.4 the AHB side's
+copy fell at once with ``core_rst_n``, so the slave saw the reset at the first
+``hclk`` edge after the fall. In silicon the slave samples the register while
+the reset changes it, so any mix of old and cleared bits could be returned.
 
 Repairs
 -------
@@ -217,4 +218,8 @@ Open and unchecked
 * ``write_first`` cannot fail in sign-off, which runs Verilator; the
   four-state simulation stands in for it. The top bench does not compile in
   Icarus Verilog 13.
-* ``signoff run --release`` of both levels: @@RELEASE@@
+* ``signoff run --release`` of both levels: run in the main checkout at 62c56e4 on this
+  run's layouts, with the lock compared. ``SIGNOFF PASS link_port: 29
+  passed``. ``SIGNOFF FAIL link_bridge (not signed off): 29 passed; failed:
+  electrical``, on the ``tool:`` row alone, which the release bars do not let
+  stay open.

@@ -79,8 +79,8 @@ rows are A1 to A3 of `doc/design_review.rst`.
 
 | level | `signoff run --record` | `signoff run --release` |
 | --- | --- | --- |
-| `link_port` | `SIGNOFF PASS link_port: 27 passed` | @@PORTREL@@ |
-| `link_bridge` | `SIGNOFF OPEN link_bridge (not signed off): 27 passed; open: electrical`, the link ports' `tool:` row | @@TOPREL@@ |
+| `link_port` | `SIGNOFF PASS link_port: 27 passed` | `SIGNOFF PASS link_port: 29 passed` |
+| `link_bridge` | `SIGNOFF OPEN link_bridge (not signed off): 27 passed; open: electrical`, the link ports' `tool:` row | `SIGNOFF FAIL link_bridge (not signed off): 29 passed; failed: electrical`, the same `tool:` row, which the release bars do not let stay open |
 
 Release 1.6 is rebuilt by
 
