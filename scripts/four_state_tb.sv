@@ -191,7 +191,7 @@ module four_state_tb;
     if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
       $display("error: the register write did not end with OKAY");
     end
-    #((IDLE_CYCLES - 200) * CORE_PERIOD);
+    #(release_time + IDLE_CYCLES * CORE_PERIOD - $realtime);
 
     failed = 0;
     for (int index = 0; index < PORTS_CHECKED; index++) begin
