@@ -475,9 +475,10 @@ run by ``make model``.
      - ``hrdata`` is loaded on reads only.
      - ``make four-state`` (a write as the first transfer)
    * - A3
-     - ``hresetn`` in a transfer's wait states ends the transfer with
-       ``hreadyout`` 1 and ``hresp`` 0, and a read with ``hrdata`` 0, while the
-       specification said the slave answers ERROR while its reset is asserted.
+     - ``hresetn`` in a transfer's wait states, before any ERROR response has
+       begun, ends the transfer with ``hreadyout`` 1 and ``hresp`` 0, and a read
+       with ``hrdata`` 0, while the specification said the slave answers ERROR
+       while its reset is asserted.
      - minor
      - None needed: AHB-Lite asks a slave in reset to hold ``hreadyout`` at 1.
        The interface specification now states the outcome.

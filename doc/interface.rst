@@ -715,11 +715,11 @@ cycles. All three resets are asserted together at power-up.
    * - ``hresetn``
      - Resets the AHB slave and its side of the handshake. A transfer in progress
        ends with ``hreadyout`` 1 and ``hresp`` 0, as AHB-Lite asks of a slave in
-       reset, and a read ended so returns 0. A write takes effect if the slave
-       had raised its request before it took the reset, otherwise not. Register
-       contents are kept. The first transfer
-       after the reset waits until the core side has finished any handshake that
-       the reset cut short.
+       reset, and a read ended so returns 0. An ERROR response that has begun
+       ends with its second cycle. A write takes effect if the slave had raised
+       its request before it took the reset, otherwise not. Register contents
+       are kept. The first transfer after the reset waits until the core side
+       has finished any handshake that the reset cut short.
 
 From the third rising edge of ``hclk`` after ``hresetn`` falls, or the fourth if
 it falls within the setup time of the first, while it stays asserted and no

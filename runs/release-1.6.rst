@@ -51,10 +51,11 @@ mended in 409fd79:
 * With the read data register now without reset, a write as the first
   transfer after power-up loaded ``hrdata`` from it and left ``hrdata``
   unknown until the first read. ``hrdata`` is now loaded on reads only.
-* ``hresetn`` in a transfer's wait states ends the transfer with
-  ``hreadyout`` 1 and ``hresp`` 0, as AHB-Lite asks of a slave in reset, while
-  the specification said that the slave answers ERROR while its reset is
-  asserted. The interface specification now states the outcome.
+* ``hresetn`` in a transfer's wait states, before any ERROR response has
+  begun, ends the transfer with ``hreadyout`` 1 and ``hresp`` 0, as AHB-Lite
+  asks of a slave in reset, while the specification said that the slave
+  answers ERROR while its reset is asserted. The interface specification now
+  states the outcome.
 
 The crossing reasons of ``signoff/link_bridge.toml`` say what now holds each
 bus: the transfer registers from the start of one transfer to the next,
