@@ -88,9 +88,9 @@ Release 1.6 is rebuilt by
     make -k signoff NUM_THREADS=8
 
 Commit 074cf9d builds the layouts of commit 409fd79, and the commits after it
-change only `README.md`, `runs/`, `signoff/pending`, `tests/cases/` and the
-four-state bench's idle window, with which `make four-state` passes again on
-the release 1.6 netlists.
+change only `README.md`, `doc/`, `runs/`, `signoff/pending`, `tests/cases/`
+and the four-state bench's idle window, with which `make four-state` passes
+again on the release 1.6 netlists.
 
 ## Hand-off
 
